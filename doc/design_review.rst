@@ -1,0 +1,143 @@
+=============================
+Coelacanth-TXBF design review
+=============================
+
+Before design work the plan was reviewed independently of its writing, from
+the requirements and the plan alone. The review worked concrete cases through
+it (tone plans, reset edges, stall phases, owner changes, bad reports, stage
+delays and store capacity), recomputed its budgets and kept only faults that
+could be shown with a failing case. Findings R1 to R17 come from that review.
+The plan was then changed, and the changed parts were reviewed again in the
+same way, which gave S1 to S4.
+
+The last column names the bench run (``+test=...``), the sign-off step or the
+run record that must cover each finding. The every-L run builds the same bench
+at each ``L`` from 3 to 8. Results are recorded in runs/, and this table does
+not claim that any of them has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - In an HE160 PPDU with eight 242-tone RUs, tone -770 lies between 26-tone RUs 9 and 10 but belongs to the 242-tone RU that RU 10 starts. Taking the RU below steered it with the previous user's matrix, and likewise at -495, -253, 12, 254, 529 and 771. Tone -1012 had no RU.
+     - serious
+     - The 26-tone RU that starts a larger RU takes the larger RU's first tone as its start, which gives the 74 start tones of the specification.
+     - ``+test=ru_map``
+   * - R2
+     - With only a registered ``chain_ready`` the output register loads the next sample at the edge where the IFFT refuses the current one, and that sample is lost.
+     - serious
+     - The output register and a one-entry skid are steered by the unregistered ``chain_ready``. The registered copy drives the stall tree.
+     - ``+test=stalls``
+   * - R3
+     - A stall right after a store read is seen only after chip enable has dropped, so ``rd_out`` is undefined when the read register finally loads.
+     - serious
+     - Chip enable stays high, with the address held, until the read register has taken the data.
+     - ``+test=stalls`` (drops at every phase of the tone slot)
+   * - R4
+     - The stock ``fakeram_256x128`` model ORs each write into the old word, so an entry written twice reads back a mix.
+     - serious
+     - The project carries its own behavioural model, in which a write replaces the word and ``rd_out`` is undefined after a cycle without chip enable.
+     - ``+test=host_store``
+   * - R5
+     - Counted between port transfers the pipeline took 13 cycles, not 12, and its spare cycle would have broken the latency limit.
+     - minor
+     - Latency is defined from transfer edge to transfer edge and the pipeline is recounted to exactly 13.
+     - ``+test=workload``, ``FIGURE latency_cycles``
+   * - R6
+     - A beat taken at the edge where the synchronized reset clears the logic was accepted and then wiped. On a core reset alone the AXI front end learnt of it up to two core edges late.
+     - serious
+     - Every ready register clears from an earlier reset tap than the logic behind it.
+     - ``+test=core_reset``, ``+test=axi_reset``
+   * - R7
+     - With ``chain_ready`` low through a core reset every stage clock gate stays off, the valids never clear, and old tones come out afterwards or go unknown in a four-state run.
+     - serious
+     - The gate enables are forced on while the core reset is asserted.
+     - ``+test=core_reset`` with ``chain_ready`` low, four-state simulation
+   * - R8
+     - ``tone_ready`` reacted one edge late. A tone accepted on the first stalled edge went into a register whose clock was off, and a tone accepted at the edge where ownership left MAPPER reached the macros under the decoder.
+     - serious
+     - A one-entry holding register outside the stall takes that tone. Leaving MAPPER waits for an edge with ``tone_ready`` low and no transfer, then for an empty pipeline.
+     - ``+test=stalls``, ``+test=owner``
+   * - R9
+     - After a core reset at beat 300 of 768 the ingest read beat 301 as a header, and a header of 500 groups at base 400 wrapped and overwrote other users' entries.
+     - serious
+     - The ingest checks every header field and the beat count and drops a failing report before any store write, with an error code. It resynchronizes after a reset (on ``fb_first`` since S2).
+     - ``+test=bad_reports``, ``+test=core_reset``
+   * - R10
+     - An AXI reset alone left a half-written 384-bit entry in the store window, so HOST never became idle and an owner change hung.
+     - serious
+     - The window writes the macros only on its last word, and an owner change or an AXI reset discards a half-filled window.
+     - ``+test=axi_reset`` (reset after 5 of 12 words, then tones)
+   * - R11
+     - At ``L`` = 8 a registered ready alone left the output skid unbounded.
+     - minor
+     - R2's fix removes it, since the output now sees a refusal at the same edge.
+     - every-L run, ``+test=stalls`` at ``L`` = 8
+   * - R12
+     - The mapper's idle test ended at the read register. At ``L`` = 3 the lanes read it until edge 10 while a host read could reload it.
+     - minor
+     - Leaving MAPPER waits for an empty pipeline, and host reads have their own capture register.
+     - every-L run, ``+test=owner`` at ``L`` = 3
+   * - R13
+     - At ``L`` = 3 six product cycles push the chain transfer to edge 15, above the 13-cycle limit.
+     - minor
+     - No design change. The specification states it, and ``L`` = 3 cannot be chosen while the limit stands.
+     - every-L run, latency printed for each ``L``
+   * - R14
+     - The CSD final add, rounding, saturation and skid select at edge 12 came to about 960 ps at SS with LVT cells, against 941 ps.
+     - serious
+     - Rounding by a compound adder, the stage budgeted in the specification, SLVT cells allowed there (about 1,500 cells, well inside the 25% cap), and a reserve edge from removing the channel address register.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty, slack of this path in runs/
+   * - R15
+     - A 26-tone RU spans group offsets 0 to 6, so 74 separately steered RUs needed 518 entries against 512.
+     - serious
+     - The plan clamped the offset at 5 (444 entries). S1 replaced the clamp by the report-grid rule, and the remaining shortfall is accepted as a limitation (see below).
+     - ``+test=ru_map`` (74 RUs on their own bases)
+   * - R16
+     - The macro's 218 ps read figure left out OCV. With the typical-view derate and OCV it is about 252 ps, and the setup about 55 ps.
+     - minor
+     - The specification quotes both as estimates.
+     - placed timing of the read register path, runs/
+   * - R17
+     - Sign-off counts port budgets from the mean clock arrival, so a port register behind a clock gate loses the gate's delay from its budget.
+     - minor
+     - Port registers sit on ungated branches near the mean arrival.
+     - sign-off clocks check, skew script
+   * - S1
+     - The plan's offset ``(k - S(r)) >> 2`` counts groups from each RU's start, while a report counts them from -1012 and 12. Tones -982 and -981 of RU 1 are in report group 7 but got offsets 0 and 1, and -985 (group 6) shared offset 0 with -982. No choice of base let a decoded report steer every tone with its own group, and the clamp steered offsets 6 to 8 with group 5.
+     - serious
+     - The store is addressed on the report's four-tone grid, ``e = (B(r) + G(k) - G(S(r))) mod 512``, with no clamp.
+     - ``+test=ru_map``, ``+test=codebooks``, ``+test=report_load``
+   * - S2
+     - After a core reset between two reports, the rule of dropping beats through the next ``fb_last`` discarded the whole next report, although it arrived complete.
+     - serious
+     - A new port ``fb_first`` marks the header beat. After a reset the ingest discards beats only until one with ``fb_first``.
+     - ``+test=core_reset`` (complete report after the reset)
+   * - S3
+     - The decoder counted as idle between entry writes, so an owner change could take effect in the middle of a report and the mapper steered with half new and half old entries.
+     - serious
+     - The decoder is busy from its first to its last entry write of a report, and a change waits for it. The decoder starts no report while a change away from DECODER is pending.
+     - ``+test=owner``
+   * - S4
+     - An IFFT that raises ``chain_ready`` only after it sees ``chain_valid`` never got a sample, because with the registered ready alone as the advance the pipeline never moved.
+     - serious
+     - The pipeline advances when the registered ready is high or the output register is empty.
+     - ``+test=stalls`` (IFFT that waits for ``chain_valid``)
+
+Store capacity limitation
+=========================
+
+With the report-grid entry rule the 74 RUs of HE160 touch 556 report groups in
+all, more than the 512 store entries. When every 26-tone RU is steered by a
+precoder of its own, neighbouring RUs therefore share the entry of the group on
+their boundary. The one to three tones of a shared group that belong to one RU
+are steered with the neighbour's matrix. We accept this because the store size
+is set by the six macros. A decoded full-band report is not affected, nor is
+any allocation whose separately steered RUs touch at most 512 groups. The model
+reproduces the sharing, so the bench checks it.

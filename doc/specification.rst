@@ -1,0 +1,858 @@
+==============================
+Coelacanth-TXBF specification
+==============================
+
+Coelacanth-TXBF is the HE transmit beamforming steering engine of one 4x4 radio
+in the access-point SoC, which carries three instances. For every tone of a
+PPDU it takes the four stream samples, multiplies them by the tone's 4x4
+complex steering matrix and rotates each of the four chain outputs by that
+chain's cyclic-shift phase. The matrices are held in an on-chip store. They are
+either decoded by the block itself from a compressed beamforming report
+delivered by the MAC, or computed by firmware (MU precoders) and written over
+AXI4-Lite.
+
+We harden the block as one flat ASAP7 level named ``txbf`` (top module
+``txbf``) at 1.0625 GHz with eight ``fakeram_256x128`` macros and about 50,000
+cells. Ports, report beats and registers are specified in the interface
+document (Coelacanth-TXBF interface). This document holds the architecture,
+the arithmetic, the clocking, the pipeline budget and the floorplan.
+
+The number of mapper lanes is the parameter ``L``. We plan on ``L`` = 4 and
+every figure below is for ``L`` = 4 unless stated. The RTL and the model accept
+``L`` from 3 to 8.
+
+
+Units and data flow
+===================
+
+Tones enter at the west edge, pass the sequencer, read one store entry and go
+through the mapper lanes and the CSD rotators to the east edge. Reports enter
+at the west edge as well, are unpacked into the two staging macros and decoded
+into the store. The AXI front end sits below the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``txbf_axi``
+     - axi_clk
+     - AXI4-Lite slave, one access in flight toward the core
+   * - ``txbf_regs``
+     - core_clk
+     - control and status registers, store owner, CSD shifts, store window, RU map access
+   * - ``txbf_ingest``
+     - core_clk
+     - header and length checks, angle unpacking into one 128-bit staging record per group
+   * - ``txbf_decoder``
+     - core_clk
+     - rebuilds V for each group from its angles and writes one store entry per group
+   * - ``txbf_seq``
+     - core_clk
+     - tone pacing, RU search over 74 start tones, RU map flops, store address, CSD phase
+   * - ``txbf_store``
+     - core_clk
+     - six macros as 2 banks x 3 slices, owner mux, bank mux, read register, host capture
+   * - ``txbf_mapper``
+     - core_clk
+     - ``L`` complex multiply-accumulate lanes, rounding and saturation to 14 bits
+   * - ``txbf_csd``
+     - core_clk
+     - four phase rotators driven from a quarter-wave sine table
+   * - ``txbf_sram``
+     - core_clk
+     - wrapper of one ``fakeram_256x128``
+   * - ``txbf_clock_gate``
+     - core_clk
+     - wrapper of ``ICGx1_ASAP7_75t_L``
+   * - ``txbf_reset_sync``
+     - both
+     - two-flop reset synchronizer with the scan bypass
+
+Only the three wrappers instantiate kit cells or macros. The staging macros are
+instantiated in ``txbf`` as ``u_staging_bank0/u_macro`` and
+``u_staging_bank1/u_macro``. The store macros are
+``u_store/u_sliceS_bankB/u_macro`` for slice S in 0 to 2 and bank B in 0 to 1.
+The flow finds the macros by these names and by the master name.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``core_clk`` runs at 1.0625 GHz (941 ps). ``axi_clk`` runs at 531.25 MHz
+(1882 ps) and is the divide-by-two of the same source, so its rising edges
+coincide with every other rising edge of ``core_clk``. Both arrive as ports on
+the north edge. The two clocks are synchronous. Paths between them are ordinary
+timed paths of one ``core_clk`` cycle in either direction, which is what static
+timing gives by default for the two periods with a common origin. No
+synchronizer sits between the two domains.
+
+The two clock trees are balanced to each other, and a project script reports
+the skew between them after clock tree synthesis.
+
+Reset synchronizers and taps
+----------------------------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the port.
+Each is synchronized into its own domain by a two-flop ``txbf_reset_sync``
+built from plain flip-flops without reset pins. Its output is the domain's
+first reset tap. Ordinary registers behind it delay the tap, so every domain
+has a short chain of taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Domain
+     - Tap
+     - Used by
+   * - core
+     - ``core_rst_t0``
+     - synchronizer output, AXI front end readies
+   * - core
+     - ``core_rst_t1``
+     - ``tone_ready``, ``fb_ready``, AXI front end readies
+   * - core
+     - ``core_rst_t2``
+     - all core logic, ``tone_ready``, ``fb_ready``, AXI front end readies, clock-gate force
+   * - axi
+     - ``axi_rst_t0``
+     - AXI readies
+   * - axi
+     - ``axi_rst_t1``
+     - AXI readies, AXI front end logic, store window in ``txbf_regs``
+
+A synchronizer's first stage feeds only its second stage. Every register
+resets synchronously from its tap, and no functional register has an
+asynchronous reset, because the ASAP7 scan flops have none. Only control state
+is reset: valids, counters, state machines, the owner, the RU map Nss fields,
+the CSD shifts and the status registers. Data registers, the RU map base
+fields and the macros keep their contents.
+
+A ready register clears one tap earlier than the logic behind it. A port
+therefore accepts no transfer at or after the edge at which its logic takes
+the reset values. The edge-by-edge sequence seen at the ports and the shortest
+reset are given in the interface document, section Resets.
+
+While ``core_rst_t2`` is asserted every stall-driven clock-gate enable is
+forced on. Without it a stage whose gate is off (``chain_ready`` held low)
+would never see the edge that clears it, and old tones would come out after
+the reset.
+
+Core reset alone
+----------------
+
+A core reset clears the pipeline, the input holding register, the output skid,
+the ingest and the decoder. ``tone_ready``, ``fb_ready`` and ``chain_valid``
+are low until the reset ends. The owner returns to MAPPER, the RU map Nss
+fields and the CSD shifts return to 0, the status and event registers clear,
+and the store window is cleared as on an AXI reset. The store and staging
+macros and the RU map base fields keep their contents.
+
+After the reset the ingest hunts for a beat with ``fb_first`` high and
+discards every other beat, so a report already in progress is dropped while
+the next complete report is decoded. A decoder that was writing a report stops
+at once, so the store may hold a mix of the new report's first groups and
+older entries.
+
+The AXI front end is not reset. It answers every access that it holds without
+a response yet, handed over or not, with SLVERR (read data 0), and accepts no
+new AW, W or AR while any core tap is asserted.
+
+AXI reset alone
+---------------
+
+An AXI reset clears the AXI front end and the store window, that is both
+capture registers, the window state and ``STORE_ENTRY``. The core pipeline,
+the owner, the RU map, the CSD shifts, the ingest and the decoder carry on. An
+access already handed to the core completes there and gets no response.
+Because the window writes the macros only when its last word is written, a
+half-filled window is discarded and no entry is ever partly written.
+
+
+Tone addressing
+===============
+
+The tone index ``k`` is the signed HE subcarrier index of a 160 MHz PPDU,
+carried as an 11-bit two's complement value (-1024 to 1023). Used tones are
+-1012 to -12 and 12 to 1012. A tone outside these ranges still produces a
+chain output, with all four chain samples zero, and keeps its place in the
+order. Tones may arrive in any order.
+
+Start tones
+-----------
+
+The sequencer divides the band into 74 runs, one for each 26-tone RU of HE160.
+Where a 242-, 484- or 996-tone RU begins one tone before the first 26-tone RU
+inside it, that 26-tone RU takes the larger RU's first tone as its start. This
+applies to -1012, -770, -495, -253, 12, 254, 529 and 771. Every used tone then
+falls in a 26-tone RU that lies inside every larger RU containing the tone, so
+a larger RU is steered through the rows of the 26-tone RUs that it contains. Tone ``k`` is
+in RU ``r``, the largest ``r`` with ``S(r) <= k``.
+
+.. table:: Start tone S(r) of each RU
+
+   ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   r      +0     +1     +2     +3     +4     +5     +6     +7     +8     +9
+   ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   0      -1012  -985   -957   -931   -904   -877   -851   -823   -797   -770
+   10     -743   -715   -689   -662   -635   -609   -581   -555   -528   -495
+   20     -468   -440   -414   -387   -360   -334   -306   -280   -253   -226
+   30     -198   -172   -145   -118   -92    -64    -38    12     39     67
+   40     93     120    147    173    201    227    254    281    309    335
+   50     362    389    415    443    469    496    529    556    584    610
+   60     637    664    690    718    744    771    798    826    852    879
+   70     906    932    960    986
+   ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The null tones between 26-tone RUs and the DC tones of each 80 MHz centre RU
+fall into the RU below them by the same rule, and whatever the MAC sends on
+them is steered with that RU's matrix.
+
+Entry rule
+----------
+
+The store is addressed on the four-tone grid of the beamforming report, so that
+a decoded report can be used without rearranging it. The report group of a
+used tone is
+
+.. math::
+
+   G(k) = \begin{cases}
+   (k + 1012) \gg 2 & k < 0 \\
+   251 + ((k - 12) \gg 2) & k > 0
+   \end{cases}
+
+which runs from 0 to 501. Each RU map row ``r`` holds a 9-bit base ``B(r)`` and
+a 3-bit stream count ``Nss(r)`` from 0 to 4. Tone ``k`` in RU ``r`` reads entry
+
+.. math::
+
+   e = (B(r) + G(k) - G(S(r))) \ \mathrm{mod}\ 512
+
+with no clamp. A full-band SU report decoded at base 0 is used by setting
+``B(r) = G(S(r))`` in every row. An RU that is steered by its own precoder
+gets its own base, and its entries hold the groups that its tones touch.
+
+Streams at or above ``Nss(r)`` are masked and contribute zero. ``Nss(r) = 0``
+gives four zero chain samples. The Nss fields reset to 0, so every tone
+produces zero output until firmware has written the RU map.
+
+Store capacity
+--------------
+
+A 26-tone RU touches seven to nine report groups. The 74 RUs touch 556 groups
+in all, more than the 512 entries. When every RU has a precoder of its own,
+neighbouring RUs must therefore share the entry of their boundary group, and
+the one to three tones of that group that belong to one RU are steered with
+the neighbour's matrix. This is a limitation of the 512-entry store. A decoded
+full-band report is not affected, since its 502 groups are shared by all RUs.
+
+
+Store entry layout
+==================
+
+An entry holds one 4x4 matrix V of 16 coefficients, each a 12-bit I and a
+12-bit Q value in signed Q1.10 (1024 is 1.0). Entry ``e`` lies in bank
+``e[8]`` at word ``e[7:0]``. Slice 0 holds entry bits 127:0, slice 1 bits
+255:128 and slice 2 bits 383:256, and a bank reads its three slices in the same
+cycle.
+
+Coefficient ``V[c][s]`` for chain ``c`` and stream ``s`` has index
+``i = 4s + c``. Its I value is at entry bits ``[24i+11 : 24i]`` and its Q value
+at ``[24i+23 : 24i+12]``. The decoder and the store window write whole entries.
+The macros have no write mask.
+
+
+Mapper arithmetic
+=================
+
+Lane results are exact. For chain ``c`` the mapper forms
+
+.. math::
+
+   a_I[c] = \sum_{s < Nss} (V_I[c][s]\,x_I[s] - V_Q[c][s]\,x_Q[s]), \qquad
+   a_Q[c] = \sum_{s < Nss} (V_I[c][s]\,x_Q[s] + V_Q[c][s]\,x_I[s])
+
+at full precision (27 bits), where ``x[s]`` is the 12-bit stream sample. The
+chain value is ``y[c] = sat14(rne(a / 2^10))``, applied separately to I and Q.
+``rne`` rounds half to even on the ten dropped bits and ``sat14`` clamps to
+-8192 to 8191.
+
+The ``L`` lanes take the 16 products of a tone in stream-major order (index
+``4s + c``), ``L`` per cycle, so a tone takes ``ceil(16/L)`` product cycles. At
+``L`` = 4 lane ``c`` owns chain ``c`` and takes one stream per cycle. Because
+the sums stay exact, the result does not depend on ``L``.
+
+
+CSD arithmetic
+==============
+
+Each chain ``c`` has a cyclic shift ``n_c`` (``CSD_SHIFT[c]``), an 11-bit
+unsigned number of 160 MS/s samples taken modulo 2048. A shift of -200 ns is
+-32 samples and is written as 2016. The phase index of tone ``k`` is
+
+.. math::
+
+   p = (k \cdot n_c) \ \mathrm{mod}\ 2048
+
+which is the low 11 bits of the product of the 11-bit pattern of ``k`` and
+``n_c``. The quarter-wave table is ``S[w] = floor(4096 sin(pi w / 1024) + 0.5)``
+for ``w`` from 0 to 512. With ``q = p[10:9]`` and ``r = p[8:0]``:
+
+.. table::
+
+   = =============== ===============
+   q s               c
+   = =============== ===============
+   0 ``S[r]``        ``S[512 - r]``
+   1 ``S[512 - r]``  ``-S[r]``
+   2 ``-S[r]``       ``-S[512 - r]``
+   3 ``-S[512 - r]`` ``S[r]``
+   = =============== ===============
+
+The rotator multiplies the mapper output ``z`` by ``c - js``, that is
+``I' = I c + Q s`` and ``Q' = Q c - I s``. The chain sample is
+``sat14(rne(. / 2^12))`` on each part, with the same rounding and clamp as the
+mapper. ``n_c = 0`` passes the sample unchanged. Chain ``c`` of ``chain_data``
+carries the rotator output of chain ``c``.
+
+
+Feedback report and ingest
+==========================
+
+A report is one user's compressed beamforming feedback for Nr = 4 transmit
+chains. The angles, their order and the codebooks are those of IEEE Std
+802.11ax-2021, section HE Compressed Beamforming Report field, and the
+framing into 64-bit beats is the block's own. A report arrives as a header
+beat marked by ``fb_first`` followed by data beats, the last marked by
+``fb_last``. The header gives the
+group count ``G``, the base entry ``B``, ``Nc`` and the codebook. The bit
+positions, the packing and the error codes are in the interface document,
+section Feedback report.
+
+Angles
+------
+
+Each group carries ``na`` angles (6, 10 or 12 by ``Nc``) of widths ``bphi``
+and ``bpsi`` set by the codebook. The ingest converts each field to a
+codebook-free phase so that the decoder needs no codebook. A phi field value ``q`` becomes the 10-bit
+``u = (2q+1) << (9 - bphi)`` with phi = u pi/512. A psi field value ``q``
+becomes the 8-bit ``w = (2q+1) << (7 - bpsi)`` with psi = w pi/512.
+
+Staging record
+--------------
+
+Group ``g`` is written to staging bank ``g[8]`` at word ``g[7:0]`` as one
+128-bit record. Slot ``j`` (0 to 11) occupies bits ``[10j+9 : 10j]`` in the
+angle order. Phi slots hold ``u`` and psi slots hold ``w`` with the upper two
+bits zero. Slots at or above ``na`` and bits 127:120 are zero.
+
+The ingest writes at most one record per cycle and lowers ``fb_ready`` while
+its bit buffer is full. At (7,9) with ``Nc`` = 4 it takes one beat every cycle.
+
+Checks and error handling
+-------------------------
+
+The ingest checks every header field and then checks that ``fb_last`` comes
+exactly on the last data beat that the header implies. A report that fails is
+dropped before decoding, so it causes no store write. The ingest keeps
+framing through ``fb_first`` alone, which lets it resynchronize after any error
+or reset without losing the next complete report. The rules, the error codes
+and what the ingest does after each are listed in the interface document,
+section Feedback report.
+
+
+Angle decoder
+=============
+
+The decoder rebuilds the 4x4 matrix of each group, at one group every 16
+cycles or better for every ``Nc``. It writes report group ``g`` to store entry
+``B + g``, one entry write per group in group order.
+
+Elements are signed 14-bit in Q1.12 (4096 is 1.0). The trig table is
+``T[w] = floor(4096 sin(pi w / 512) + 0.5)`` for ``w`` from 0 to 256, with
+``T[256]`` = 4096. A psi value ``w`` (0 to 255) gives ``c = T[256 - w]`` and
+``s = T[w]``. A phi value ``u`` (0 to 1023) is split into ``q = u[9:8]`` and
+``r = u[7:0]``:
+
+.. table::
+
+   = =============== ===============
+   q s               c
+   = =============== ===============
+   0 ``T[r]``        ``T[256 - r]``
+   1 ``T[256 - r]``  ``-T[r]``
+   2 ``-T[r]``       ``-T[256 - r]``
+   3 ``-T[256 - r]`` ``T[r]``
+   = =============== ===============
+
+Every rotation step uses
+
+.. math::
+
+   rot(x, y; c, s) = (R(c x - s y),\ R(s x + c y)), \qquad
+   R(z) = sat14((z + 2048) \ggg 12)
+
+which rounds half up and clamps to -8192 to 8191.
+
+For each column ``j`` from 0 to ``Nc - 1`` the decoder starts from the unit
+vector ``e_j`` (element ``j`` = 4096, the rest 0) and applies, in this order,
+G43(psi43), D3(phi33), G42(psi42), G32(psi32), D2(phi22, phi32), G41(psi41),
+G31(psi31), G21(psi21) and D1(phi11, phi21, phi31). Row numbers in these names
+count from 1, and row 1 is chain 0.
+
+* ``G_li(psi)`` acts on rows ``i`` and ``l``. It applies
+  ``rot(v_i, v_l; c, s)`` to the real parts and again to the imaginary parts,
+  so ``v_i' = c v_i - s v_l`` and ``v_l' = s v_i + c v_l``. This is the
+  transpose of the standard's Givens matrix applied to the vector.
+* ``D_i`` turns each row ``m`` from ``i`` to 3 by its own phi, applying
+  ``rot(re_m, im_m; cos, sin)``. Row 4 is not turned.
+
+Angles that a smaller ``Nc`` lacks are zero, which is an exact identity in this
+arithmetic. The stored coefficient is ``V[c][s] = sat12((x + 2) >>> 2)`` in
+Q1.10 for row ``c`` and column ``s``. Columns ``s >= Nc`` are zero. The model
+also rebuilds V in floating point and holds every coefficient within 4 LSB of
+it (``|1024 V_fixed - 1024 V_float| <= 4``), and reports its measured worst
+case.
+
+The reconstruction is the one of IEEE Std 802.11-2020, section Compressed
+beamforming feedback matrix.
+
+
+Memory ownership
+================
+
+Every memory has exactly one accessor at a time, and transfers between owners
+happen only when the current owner is idle. The mapper's timing then never
+depends on decoder or host traffic. This follows the time-predictable memory
+scheme of MultiVic: A Time-Predictable RISC-V Multi-Core Processor Optimized
+for Neural Network Inference, section 3 (Proposed hardware architecture). In
+normal operation the mapper owns the store during a PPDU, and decoder and host
+writes land between PPDUs.
+
+Store owner
+-----------
+
+The owner is MAPPER (0), DECODER (1) or HOST (2) and resets to MAPPER.
+Firmware requests a new owner in ``OWNER_CTRL``. A change is pending while the
+requested owner differs from the current one, and it takes effect at the first
+edge at which the current owner is idle.
+
+* Leaving MAPPER. ``tone_ready`` drops at once, that is from the next edge. The
+  change then waits for an edge with ``tone_ready`` low and no transfer, and
+  after that until no tone is left in the pipeline, the output register and the
+  skid. Chain samples keep draining at the pace of ``chain_ready``.
+* Leaving DECODER. The decoder is busy from its first entry write of a report
+  to its last entry write of that report, and the change waits until it is not
+  busy. The decoder does not start a new report while a change away from
+  DECODER is pending. A report is therefore never half applied.
+* Leaving HOST. The host is always idle, because the store window writes the
+  macros only when its last word is written.
+
+A change discards the window's write capture. Tones are accepted only while
+MAPPER owns the store and no change is pending. The decoder waits for DECODER
+ownership before its first write of a report, holding the report in staging
+with ``fb_ready`` low. Host window accesses act only under HOST, and writes to
+the RU map and the CSD shifts are refused while MAPPER owns the store. The
+responses are given in the interface document.
+
+Staging
+-------
+
+The staging pair belongs to the ingest from a report's header until its last
+beat, and then to the decoder until the report's last group is written.
+``fb_ready`` stays low from the last beat until then, so a second report waits
+at the port. A report that is dropped hands nothing to the decoder.
+
+Read path hazards
+-----------------
+
+The mapper's read register, the decoder's write port and the host's own
+capture register are separate, so a host read never reloads the register that
+the lanes are reading. Store chip enable stays high, with the address held,
+from a tone's read until the read register has taken its data, so a read that
+a stall catches is repeated with the same result. Dropping chip enable during
+the stall would not do, because ``rd_out`` is undefined after a cycle without
+it.
+
+The stock ``fakeram_256x128`` simulation model ORs each write into the old
+word. The project carries its own behavioural model for simulation, in which a
+write replaces the word, a read during a write returns the old word, and
+``rd_out`` is undefined after a cycle without chip enable. It stands in for the
+stock model and is never synthesized.
+
+
+Pipeline and latency
+====================
+
+Latency is counted from the edge at which a tone transfers at ``tone_*`` to the
+edge at which its samples transfer at ``chain_*``, with ``chain_ready`` high.
+Edge 0 is the input transfer, at which the input register takes the tone. At
+``L`` = 4 the latency is exactly 13 edges, which the MAC's transmit timeline
+budgets, and there is no spare edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered at the edge
+   * - 1
+     - one-hot RU from the 74 start-tone compares, the group ``G(k)``, and the CSD phase products in carry-save form
+   * - 2
+     - RU map row (one-hot AND-OR), entry address in the address register of each macro channel, and the CSD phase final add
+   * - 3
+     - macros take the address, and the CSD table look-up
+   * - 4
+     - bank mux into the read register at the top of each channel
+   * - 5
+     - multiplier stage 1 for stream 0 (partial products to carry-save)
+   * - 6 to 9
+     - accumulated sums of streams 0 to 3, with stage 1 of the next stream alongside
+   * - 10
+     - round half to even and saturate to 14 bits
+   * - 11
+     - CSD multiplier stage 1 to carry-save form
+   * - 12
+     - CSD final add with rounding by a compound adder, saturation and skid select, into the output register
+   * - 13
+     - the chain transfer
+
+The CSD phase is not needed until edge 11, so its path has idle stages. We
+split the phase product over edges 1 and 2 and look the table up at edge 3,
+because the whole product in one stage does not fit at SS with LVT cells (see
+the budget below). This changes no latency.
+
+For other ``L`` the latency is ``9 + ceil(16/L)`` edges, which is 15 for
+``L`` = 3, 13 for ``L`` = 5, 12 for ``L`` = 6 or 7 and 11 for ``L`` = 8.
+``L`` = 3 needs two more product cycles and misses the 13 edges, so the RTL
+and the model support it but the trial synthesis cannot choose it.
+
+The sustained rate is one tone every ``ceil(16/L)`` cycles with ``tone_valid``
+and ``chain_ready`` held high. At ``L`` = 4 this is 265.7 Mtones/s at 941 ps,
+against 151 Mtones/s for a 160 MHz HE PPDU.
+
+Stage budget
+------------
+
+Each register-to-register stage has 941 ps less 28 ps setup uncertainty, 78 ps
+clock-to-output of the scan flop and 25 ps setup, which leaves 810 ps for logic
+and wire. Stages that end at a macro use the macro's setup, and the stage that
+starts at a macro uses the macro's clock-to-output.
+
+The per-cell figures below are read from the ASAP7 SS Liberty (0.63 V, 100 C)
+at a 40 ps input slew and a moderate load of 2.88 fF, or 5.76 fF for prefix
+cells and 11.5 fF for fan-out buffers. The macro figures come from its
+typical-only Liberty with the 10% typical-view derate and 5% OCV added.
+
+.. table:: Cell delays at SS (estimates)
+
+   ======================================= ======== =========
+   Cell and arc                            LVT (ps) SLVT (ps)
+   ======================================= ======== =========
+   ``NAND2x1``                             35       30
+   ``XOR2x1``                              40       33
+   ``AO22x1``                              48       40
+   ``AO21x1`` (prefix node)                52       44
+   ``BUFx4`` (fan-out)                     52       43
+   ``FAx1`` sum                            99       79
+   ``FAx1`` carry                          55       46
+   ``SDFHx1`` clock to QN                  78       62
+   ``SDFHx1`` setup                        25       20
+   ``ICGx1`` enable setup                  52       42
+   ``fakeram_256x128`` clock to ``rd_out`` 252      n/a
+   ``fakeram_256x128`` setup               55       n/a
+   ======================================= ======== =========
+
+Wire is estimated at 0.6 ps/um for a buffered route, from the kit's wire RC
+(32 ohm/um and 0.17 fF/um) with a repeater every 130 um. Distances come from
+the floorplan below. The total applies the 5% OCV derate to logic and wire.
+All stage figures are estimates made before synthesis and are replaced by the
+placed timing in runs/.
+
+.. table:: Stage budget at SS, LVT (estimates)
+
+   ====== ========== ========= ========== =========== =========== =================================================================
+   Edge   Logic (ps) Wire (ps) Total (ps) Budget (ps) Margin (ps) Worst path
+   ====== ========== ========= ========== =========== =========== =================================================================
+   1      489        30        545        810         265         index fan-out, Booth select, three FA levels of the phase product
+   2      575        90        698        810         112         one-hot select of 74 rows, 9-bit add, fan-out to three channels
+   3      405        30        457        810         353         CSD table look-up (nine levels)
+   3      52         25        81         780         699         address register to macro pins
+   4      48         12        63         636         573         macro output, bank mux, read register
+   5      428        90        544        810         266         coefficient select, partial products, three FA levels
+   6 to 9 637        10        679        810         131         three FA levels, 27-bit prefix add
+   10     542        90        664        810         146         sticky and round decision, 17-bit increment, saturation
+   11     694        10        739        810         71          sample fan-out, partial products, six FA levels
+   12     763        12        814        810         -4          28-bit compound add, round select, saturation, skid select
+   stall  347        180       553        783         230         ``ready_q`` to every stage clock-gate enable
+   port   256        90        363        465         102         ``chain_ready`` pin to the output register and skid
+   ====== ========== ========= ========== =========== =========== =================================================================
+
+Edge 12 is the tightest stage and does not fit with LVT cells alone. Its logic
+may use SLVT cells, which bring it to about 684 ps and a margin of about 126 ps.
+It is about 1,500 cells, well inside the 25% SLVT cap. Edge 11 is next, at
+about 71 ps. If placement needs a further stage, the channel address register
+is removed and the macros take the address from the RU map logic at edge 2,
+which frees one edge for the CSD without changing the latency.
+
+The ``chain_ready`` row counts from the mean clock arrival, with 423 ps taken
+outside, so its budget is 941 - 423 - 28 - 25 = 465 ps for about 340 loads.
+The stall row ends at the ``ICGx1`` enable, so its budget uses the gate's
+setup.
+
+Stall and skid
+--------------
+
+``chain_ready`` is registered at the port as ``ready_q``. The pipeline advances
+on an edge where ``ready_q`` is high or the output register is empty
+(``chain_valid`` low). The second term lets an IFFT that waits for
+``chain_valid`` before it raises ``chain_ready`` start the flow. The advance
+signal drives, through one buffer tree, the enables of the stage clock gates
+and of the few ungated registers within one cycle.
+
+Because the registered stall acts one edge late, the output register and a
+one-entry skid are steered by the unregistered ``chain_ready``. On a refused
+edge the output register holds its sample and the skid takes the sample that
+arrives behind it, so no sample is lost. At the input a one-entry holding
+register outside the stall takes a tone accepted on the first stalled edge, and
+``tone_ready`` is low while it is full.
+
+No sample is lost, duplicated or reordered under any pattern of
+``chain_ready``.
+
+
+Scan and clock gating
+=====================
+
+The block has full scan. The flow swaps every flip-flop for its ``SDFHx1``
+twin after the floorplan and stitches eight chains by location after global
+placement. Chains 0 to 6 hold ``core_clk`` flops and chain 7 ``axi_clk`` flops,
+so no chain crosses a clock and no lockup latch is needed. ``SDFH`` has an
+inverting output, so a chain may invert. In shift mode ``scan_en`` and
+``scan_mode`` are high and both clock ports carry 100 MHz.
+
+``scan_mode`` selects the raw reset port in place of the synchronizer output,
+so the reset is controllable from the pins during test. ``scan_en`` drives the
+test enable of every clock gate. In the RTL the scan inputs are unused and the
+scan outputs are tied low, and the sign-off configuration lists them as
+inserted.
+
+Every pipeline stage register bank is clocked through a ``txbf_clock_gate``,
+which wraps ``ICGx1_ASAP7_75t_L`` (pins ``ENA``, ``SE``, ``CLK`` and
+``GCLK``). Its enable is the advance signal, forced on during a core reset.
+Port registers sit on ungated branches close to the mean clock arrival,
+because sign-off counts port budgets from that arrival and a gate's delay would
+come out of the port budget.
+
+
+Floorplan
+=========
+
+The outline is a rectangle with the width 1.6 times the height, at 56%
+utilization of cells and macros. Each macro is 16.72 um by 84 um, so the eight
+take 11,236 um2. With ``A`` the cell area after synthesis the core is
+
+.. math::
+
+   A_{core} = \frac{A + 8 \times 16.72 \times 84}{0.56}, \qquad
+   H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
+
+At the first estimate of 8,000 um2 of cells this gives 34,350 um2, a core
+height of 146.5 um and a width of 234.4 um. The first synthesis of the full
+design sets ``A``, and the outline is frozen with the limits at RTL freeze.
+The ratio and the utilization are held on the core. The die adds the margin
+that the flow needs for pins.
+
+Macro row
+---------
+
+The eight macros stand in one row flush with the south core edge. The
+``fakeram_256x128`` pins are all on one long edge, in three groups from the
+bottom up in the LEF: ``rd_out`` (0 to 37 um), ``wd_in`` (39 to 76 um) and
+then address, write enable, chip enable and clock. The macros form four facing
+pairs with a 15 um channel between their pin edges, and neighbouring pairs abut
+back to back. The row is 4 x (2 x 16.72 + 15) = 193.8 um wide. From west to
+east the pairs are staging, then store slices 0, 1 and 2, each slice pair
+holding banks 0 and 1 of that slice.
+
+Every macro is mirrored so that ``rd_out`` is at the top of its pin edge, next
+to the logic above. The west macro of a pair is placed R180, with its pins
+facing east, and the east macro MX, with its pins facing west. Address, enables
+and clock then sit at the south end of the channel and write data in the
+middle.
+
+Each channel holds its slice's address register, write data register, bank mux
+and read register, which keeps the macro-to-register paths of edges 3 and 4
+inside the channel. Signals leave the channel upward on M5 and M7, which also
+run over the macros.
+
+Logic band
+----------
+
+The band of 62.5 um above the macros and the 40.7 um beside the east end of
+the row hold the logic, from west to east:
+
+* Input registers, the holding register and the ingest at the west edge,
+  close to the ``tone_*`` and ``fb_*`` pins and to the staging channel.
+* The decoder and the sequencer with the RU map.
+* The AXI front end and the registers below the north edge pins.
+* The four mapper lanes above the three store channels.
+* The CSD rotators, the output register and the skid at the east edge, beside
+  the ``chain_*`` pins.
+
+Pins follow the data flow. ``tone_*`` and ``fb_*`` are on the west edge,
+``chain_*`` on the east edge, and ``s_axi_*``, the clocks, the resets and the
+scan ports on the north edge.
+
+
+Power grid
+==========
+
+The supply is 0.63 V at SS. Static IR drop is limited to 3% per rail, which
+is 18.9 mV on VDD and 18.9 mV on VSS, measured from the block's M9 supply pins.
+The repository holds one level, so the whole 3% is the block's budget. The
+macros are estimated at 1.5 mW each, 12 mW or about 19 mA for the eight, and
+they sit along the south edge. The logic's power is taken from the activity of
+the workload bench run at sign-off.
+
+* M1 and M2 rails follow the cell rows.
+* M5 and M6 straps cover the core. Over the macros the M5 straps connect to the
+  macros' own M4 rails, which forms the macro grid.
+* M8 and M9 straps cover the whole block, and the supply pins are on M9.
+
+Signals route on M2 to M7. M1 is used only inside cells, and M8 and M9 carry
+power only.
+
+
+Timing targets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 941 ps (1.0625 GHz) in ``func``, 10 ns in ``shift``
+   * - ``axi_clk``
+     - 1882 ps (531.25 MHz) in ``func``, 10 ns in ``shift``
+   * - setup uncertainty
+     - 28 ps on ``core_clk``, 56 ps on ``axi_clk``
+   * - hold uncertainty
+     - 8 ps
+   * - corners
+     - setup and hold at SS (0.63 V, 100 C), hold also at FF (0.77 V, 0 C)
+   * - OCV
+     - 5% early and late on cells and nets, and 10% more on the typical-only macro
+   * - ``tone_*`` outside delay
+     - 376 ps, input and output
+   * - ``fb_*`` outside delay
+     - 470 ps, input and output
+   * - ``chain_*`` outside delay
+     - 423 ps, input and output
+   * - ``s_axi_*`` outside delay
+     - 1035 ps, input and output
+   * - ``scan_*`` outside delay
+     - 40% of the period
+   * - port drive and load
+     - ``BUFx4_ASAP7_75t_R`` driver, 10 fF load
+   * - threshold voltage mix
+     - SLVT at most 25% of cells, flip-flops and clock buffers LVT
+   * - modes
+     - ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift`` (both high)
+
+Port budgets count from the mean clock arrival at the port registers. Every
+input and output is registered at the port, and the figure of an interface
+also applies to its ready, so ``tone_ready``, ``fb_ready`` and ``chain_ready``
+carry the figure of their stream. ``chain_ready`` is the one input that also
+drives logic directly, because it steers the output register and the skid in
+the same cycle as its port register.
+
+The asynchronous reset ports are bounded by a maximum delay to their
+synchronizers and have no hold check. Case analysis fixes ``scan_en`` and
+``scan_mode`` in each mode. Each of these exceptions has a written reason in
+the constraints, and no other exception is planned.
+
+
+Figures and bench runs
+======================
+
+The testbench is self-checking against the model and prints the three figures
+that the limits hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Limit
+     - Measured as
+   * - ``FIGURE tone_rate_mtps``
+     - at least 265.0
+     - sustained tones per microsecond in the workload run
+   * - ``FIGURE latency_cycles``
+     - at most 13
+     - worst tone, transfer edge to transfer edge, in ``core_clk`` cycles
+   * - ``FIGURE report_load_us``
+     - at most 10.0
+     - header transfer edge to the first edge with ``fb_ready`` high again after the last beat
+
+A 512-group report at (7,9) with ``Nc`` = 4 takes 769 beats and 512 x 16
+decode cycles, about 8,960 cycles or 8.43 us, so the limit holds with about
+1.5 us in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - full-rate tones with ``chain_ready`` high, several users in one RU layout, CSD shifts set, tone rate and latency
+   * - ``+test=report_load``
+     - one 512-group (7,9) report with ``Nc`` = 4, decoded and read back through the mapper, report load time
+   * - ``+test=stalls +seed=1``
+     - random ``chain_ready`` with one-cycle pulses and drops at every phase of the tone slot, and an IFFT that waits for ``chain_valid``
+   * - ``+test=codebooks``
+     - every codebook and every ``Nc``, decoded matrices checked through the mapper
+   * - ``+test=ru_map``
+     - the moved start tones, band edges, unused tones, 74 RUs on their own bases, the entry rule
+   * - ``+test=host_store``
+     - firmware precoders through the window, one entry written twice, window reads, refusals under other owners
+   * - ``+test=owner``
+     - owner changes requested during tone traffic and in the middle of a report
+   * - ``+test=bad_reports``
+     - each bad header field, short, long and interrupted reports, no store write from a failed report
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic on every port with ``chain_ready`` low, first access after it, a complete report after it
+   * - ``+test=axi_reset``
+     - AXI reset alone mid-access and after 5 of 12 window words, first access after it
+   * - ``+test=axi``
+     - register map, read and write offered together, DECERR, the strobe rule, reserved values
+
+The bench reads ``L`` from ``CONFIG`` and holds latency and rate to
+``9 + ceil(16/L)`` and ``ceil(16/L)``. A separate run builds the same bench at
+every ``L`` from 3 to 8 and prints each latency and rate. A short four-state
+simulation checks that no control output is unknown after reset, with
+``chain_ready`` low during the reset.
+
+
+References
+==========
+
+* IEEE Std 802.11ax-2021, section Resource unit, guard, and DC subcarriers
+  (HE160 tone plan and 26-tone RU positions).
+* IEEE Std 802.11ax-2021, section HE Compressed Beamforming Report field
+  (angle order, codebooks and subcarrier grouping).
+* IEEE Std 802.11-2020, section Compressed beamforming feedback matrix (Givens
+  reconstruction of V).
+* MultiVic: A Time-Predictable RISC-V Multi-Core Processor Optimized for Neural
+  Network Inference, section 3 (Proposed hardware architecture).
