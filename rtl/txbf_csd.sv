@@ -24,17 +24,63 @@ module txbf_csd (
   import txbf_csd_table::*;
 
   localparam int WIDTH = 28;
-  localparam int ROWS = 28;
+  localparam int DIGITS = 7;                                 // radix-4 digits of a 13-bit magnitude
+  localparam int ROWS = 2 * DIGITS + 1;
 
-  // Sum of the constants that the sign rows of 26 partial products leave behind
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(1 << 27) + (1 << 14));
+  // Inverting the sign bit of a row adds 2^14 at the row's weight in place of a sign extension.
+  // The constant takes the offsets of all fourteen rows back out.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-2 * (1 << 14) * (((1 << (2 * DIGITS)) - 1) / 3));
 
-  // One partial-product row of a signed 14-bit sample times an unsigned 13-bit magnitude
-  function automatic logic [WIDTH-1:0] product_row(logic [13:0] multiplicand, logic bit_set,
-                                                   logic invert, int shift);
-    logic [13:0] row;
-    row = bit_set ? (invert ? ~multiplicand : multiplicand) : 14'd0;
-    return WIDTH'({~row[13], row[12:0]}) << shift;
+  // Radix-4 Booth digits of a signed trig value, each as negate, two and one. The magnitude is
+  // recoded and a negative value flips every negate bit, which needs no adder.
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(logic [12:0] magnitude, logic negative);
+    logic [14:0]            padded;
+    logic [DIGITS-1:0][2:0] digits;
+    padded = {1'b0, magnitude, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [2:0] bits;
+      bits = padded[2 * i +: 3];
+      digits[i][0] = bits[1] ^ bits[0];
+      digits[i][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[i][2] = bits[2] ^ negative;
+    end
+    return digits;
+  endfunction
+
+  // One Booth row of a 14-bit sample, in ones' complement when negated. The negate bit that
+  // completes the two's complement is added by the tree at the row's own weight.
+  function automatic logic [WIDTH-1:0] booth_row(logic [13:0] multiplicand, logic [2:0] digit,
+                                                 int shift);
+    logic [14:0] magnitude;
+    logic [14:0] row;
+    magnitude = ({15{digit[0]}} & {multiplicand[13], multiplicand}) | ({15{digit[1]}} & {multiplicand, 1'b0});
+    row = magnitude ^ {15{digit[2]}};
+    return WIDTH'({~row[14], row[13:0]}) << shift;
+  endfunction
+
+  // Rows of a + b, digits of a first. The two weights below a row's own are free, so the
+  // negate bit of each row is placed in the row above it. The two top negate bits are
+  // half-added into the constant row.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(
+      logic [13:0] multiplicand_a, logic [DIGITS-1:0][2:0] digits_a,
+      logic [13:0] multiplicand_b, logic [DIGITS-1:0][2:0] digits_b);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic                       top_a;
+    logic                       top_b;
+    for (int i = 0; i < DIGITS; i++) begin
+      rows[i] = booth_row(multiplicand_a, digits_a[i], 2 * i);
+      rows[DIGITS + i] = booth_row(multiplicand_b, digits_b[i], 2 * i);
+    end
+    for (int i = 1; i < DIGITS; i++) begin
+      rows[i][2 * i - 2] = digits_a[i - 1][2];
+      rows[DIGITS + i][2 * i - 2] = digits_b[i - 1][2];
+    end
+    top_a = digits_a[DIGITS - 1][2];
+    top_b = digits_b[DIGITS - 1][2];
+    rows[2 * DIGITS] = SIGN_CONSTANT;
+    rows[2 * DIGITS][2 * DIGITS - 2] = top_a ^ top_b;
+    rows[2 * DIGITS][2 * DIGITS - 1] = top_a & top_b;
+    return rows;
   endfunction
 
   function automatic logic [13:0] saturate(logic [15:0] value);
@@ -99,11 +145,11 @@ module txbf_csd (
   end
 
   // TABLE LOOK-UP
-  logic [12:0] sine_magnitude [4];
-  logic [12:0] cosine_magnitude [4];
-  logic        sine_negative [4];
-  logic        cosine_negative [4];
-  logic        table_clk;
+  // The registers hold the Booth digits of the signed cosine and sine, so that the multiplier
+  // stage starts its rows straight from flops.
+  logic [DIGITS-1:0][2:0] cosine_digits [4];
+  logic [DIGITS-1:0][2:0] sine_digits [4];
+  logic                   table_clk;
 
   txbf_clock_gate u_table_gate (
     .clk       (core_clk),
@@ -114,10 +160,12 @@ module txbf_csd (
 
   always_ff @(posedge table_clk) begin
     for (int chain = 0; chain < 4; chain++) begin
-      sine_magnitude[chain] <= phase[chain][9] ? sine_high(phase[chain][8:0]) : sine_low(phase[chain][8:0]);
-      cosine_magnitude[chain] <= phase[chain][9] ? sine_low(phase[chain][8:0]) : sine_high(phase[chain][8:0]);
-      sine_negative[chain] <= phase[chain][10];
-      cosine_negative[chain] <= phase[chain][10] ^ phase[chain][9];
+      logic [12:0] sine_magnitude;
+      logic [12:0] cosine_magnitude;
+      sine_magnitude = phase[chain][9] ? sine_high(phase[chain][8:0]) : sine_low(phase[chain][8:0]);
+      cosine_magnitude = phase[chain][9] ? sine_low(phase[chain][8:0]) : sine_high(phase[chain][8:0]);
+      sine_digits[chain] <= booth_digits(sine_magnitude, phase[chain][10]);
+      cosine_digits[chain] <= booth_digits(cosine_magnitude, phase[chain][10] ^ phase[chain][9]);
     end
   end
 
@@ -131,8 +179,7 @@ module txbf_csd (
   for (genvar chain = 0; chain < 4; chain++) begin : g_chain
     logic [13:0]                in_i;
     logic [13:0]                in_q;
-    logic [12:0]                cosine;
-    logic [12:0]                sine;
+    logic [DIGITS-1:0][2:0]     sine_negated;
     logic [ROWS-1:0][WIDTH-1:0] rows_i;
     logic [ROWS-1:0][WIDTH-1:0] rows_q;
     logic [WIDTH-1:0]           sum_i;
@@ -147,22 +194,15 @@ module txbf_csd (
 
     assign in_i = result[28 * chain +: 14];
     assign in_q = result[28 * chain + 14 +: 14];
-    assign cosine = cosine_magnitude[chain];
-    assign sine = sine_magnitude[chain];
 
-    // I' = I cos + Q sin, Q' = Q cos - I sin, with each sign applied by inverting the rows
     always_comb begin
-      for (int j = 0; j < 13; j++) begin
-        rows_i[j] = product_row(in_i, cosine[j], cosine_negative[chain], j);
-        rows_i[13 + j] = product_row(in_q, sine[j], sine_negative[chain], j);
-        rows_q[j] = product_row(in_q, cosine[j], cosine_negative[chain], j);
-        rows_q[13 + j] = product_row(in_i, sine[j], ~sine_negative[chain], j);
-      end
-      rows_i[26] = SIGN_CONSTANT | (cosine_negative[chain] ? WIDTH'(cosine) : '0);
-      rows_i[27] = sine_negative[chain] ? WIDTH'(sine) : '0;
-      rows_q[26] = SIGN_CONSTANT | (cosine_negative[chain] ? WIDTH'(cosine) : '0);
-      rows_q[27] = sine_negative[chain] ? '0 : WIDTH'(sine);
+      for (int i = 0; i < DIGITS; i++)
+        sine_negated[i] = sine_digits[chain][i] ^ 3'b100;
     end
+
+    // I' = I cos + Q sin, Q' = Q cos - I sin
+    assign rows_i = product_rows(in_i, cosine_digits[chain], in_q, sine_digits[chain]);
+    assign rows_q = product_rows(in_q, cosine_digits[chain], in_i, sine_negated);
 
     txbf_csa #(.WIDTH(WIDTH), .ROWS(ROWS)) u_csa_i (
       .rows  (rows_i),

@@ -112,17 +112,63 @@ module txbf_decoder
 
   // ROTATOR ARITHMETIC
   localparam int WIDTH = 28;
-  localparam int ROWS = 28;
+  localparam int DIGITS = 7;                                 // radix-4 digits of a 13-bit magnitude
+  localparam int ROWS = 2 * DIGITS + 1;
 
-  // Sum of the constants that the sign rows of 26 partial products leave behind
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(1 << 27) + (1 << 14));
+  // Inverting the sign bit of a row adds 2^14 at the row's weight in place of a sign extension.
+  // The constant takes the offsets of all fourteen rows back out.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-2 * (1 << 14) * (((1 << (2 * DIGITS)) - 1) / 3));
 
-  // One partial-product row of a signed 14-bit element times an unsigned 13-bit magnitude
-  function automatic logic [WIDTH-1:0] product_row(logic [13:0] multiplicand, logic bit_set,
-                                                   logic invert, int shift);
-    logic [13:0] row;
-    row = bit_set ? (invert ? ~multiplicand : multiplicand) : 14'd0;
-    return WIDTH'({~row[13], row[12:0]}) << shift;
+  // Radix-4 Booth digits of a signed trig value, each as negate, two and one. The magnitude is
+  // recoded and a negative value flips every negate bit, which needs no adder.
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(logic [12:0] magnitude, logic negative);
+    logic [14:0]            padded;
+    logic [DIGITS-1:0][2:0] digits;
+    padded = {1'b0, magnitude, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [2:0] bits;
+      bits = padded[2 * i +: 3];
+      digits[i][0] = bits[1] ^ bits[0];
+      digits[i][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[i][2] = bits[2] ^ negative;
+    end
+    return digits;
+  endfunction
+
+  // One Booth row of a 14-bit element, in ones' complement when negated. The negate bit that
+  // completes the two's complement is added by the tree at the row's own weight.
+  function automatic logic [WIDTH-1:0] booth_row(logic [13:0] multiplicand, logic [2:0] digit,
+                                                 int shift);
+    logic [14:0] magnitude;
+    logic [14:0] row;
+    magnitude = ({15{digit[0]}} & {multiplicand[13], multiplicand}) | ({15{digit[1]}} & {multiplicand, 1'b0});
+    row = magnitude ^ {15{digit[2]}};
+    return WIDTH'({~row[14], row[13:0]}) << shift;
+  endfunction
+
+  // Rows of a + b, digits of a first. The two weights below a row's own are free, so the
+  // negate bit of each row is placed in the row above it. The two top negate bits are
+  // half-added into the constant row.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(
+      logic [13:0] multiplicand_a, logic [DIGITS-1:0][2:0] digits_a,
+      logic [13:0] multiplicand_b, logic [DIGITS-1:0][2:0] digits_b);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic                       top_a;
+    logic                       top_b;
+    for (int i = 0; i < DIGITS; i++) begin
+      rows[i] = booth_row(multiplicand_a, digits_a[i], 2 * i);
+      rows[DIGITS + i] = booth_row(multiplicand_b, digits_b[i], 2 * i);
+    end
+    for (int i = 1; i < DIGITS; i++) begin
+      rows[i][2 * i - 2] = digits_a[i - 1][2];
+      rows[DIGITS + i][2 * i - 2] = digits_b[i - 1][2];
+    end
+    top_a = digits_a[DIGITS - 1][2];
+    top_b = digits_b[DIGITS - 1][2];
+    rows[2 * DIGITS] = SIGN_CONSTANT;
+    rows[2 * DIGITS][2 * DIGITS - 2] = top_a ^ top_b;
+    rows[2 * DIGITS][2 * DIGITS - 1] = top_a & top_b;
+    return rows;
   endfunction
 
   // Compound adder: the upper sums for each carry out of the low 12 bits are formed beside the
@@ -342,10 +388,13 @@ module txbf_decoder
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic [13:0]                x;
     logic [13:0]                y;
-    logic [12:0]                stage_cosine;
-    logic [12:0]                stage_sine;
-    logic                       stage_cosine_negative;
-    logic                       stage_sine_negative;
+    logic [12:0]                next_cosine;
+    logic [12:0]                next_sine;
+    logic                       next_cosine_negative;
+    logic                       next_sine_negative;
+    logic [DIGITS-1:0][2:0]     cosine_digits;
+    logic [DIGITS-1:0][2:0]     sine_digits;
+    logic [DIGITS-1:0][2:0]     sine_negated;
     logic [ROWS-1:0][WIDTH-1:0] rows_first;
     logic [ROWS-1:0][WIDTH-1:0] rows_second;
     logic [WIDTH-1:0]           sum_first;
@@ -388,50 +437,52 @@ module txbf_decoder
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      x <= operand_x[issue_next];
-      y <= operand_y[issue_next];
+    // Angle of the next rotation
+    // Its Booth digits are registered, so the recoding stays out of the multiplier stage.
+    always_comb begin
       case (issue_next)
         2'd0: begin
-          stage_cosine <= cosine[rotation_slot(stage, 0)];
-          stage_sine <= sine[rotation_slot(stage, 0)];
-          stage_cosine_negative <= cosine_negative[rotation_slot(stage, 0)];
-          stage_sine_negative <= sine_negative[rotation_slot(stage, 0)];
+          next_cosine = cosine[rotation_slot(stage, 0)];
+          next_sine = sine[rotation_slot(stage, 0)];
+          next_cosine_negative = cosine_negative[rotation_slot(stage, 0)];
+          next_sine_negative = sine_negative[rotation_slot(stage, 0)];
         end
         2'd1: begin
-          stage_cosine <= cosine[rotation_slot(stage, 1)];
-          stage_sine <= sine[rotation_slot(stage, 1)];
-          stage_cosine_negative <= cosine_negative[rotation_slot(stage, 1)];
-          stage_sine_negative <= sine_negative[rotation_slot(stage, 1)];
+          next_cosine = cosine[rotation_slot(stage, 1)];
+          next_sine = sine[rotation_slot(stage, 1)];
+          next_cosine_negative = cosine_negative[rotation_slot(stage, 1)];
+          next_sine_negative = sine_negative[rotation_slot(stage, 1)];
         end
         2'd2: begin
-          stage_cosine <= cosine[rotation_slot(stage, 2)];
-          stage_sine <= sine[rotation_slot(stage, 2)];
-          stage_cosine_negative <= cosine_negative[rotation_slot(stage, 2)];
-          stage_sine_negative <= sine_negative[rotation_slot(stage, 2)];
+          next_cosine = cosine[rotation_slot(stage, 2)];
+          next_sine = sine[rotation_slot(stage, 2)];
+          next_cosine_negative = cosine_negative[rotation_slot(stage, 2)];
+          next_sine_negative = sine_negative[rotation_slot(stage, 2)];
         end
         default: begin
-          stage_cosine <= cosine[rotation_slot(stage, 3)];
-          stage_sine <= sine[rotation_slot(stage, 3)];
-          stage_cosine_negative <= cosine_negative[rotation_slot(stage, 3)];
-          stage_sine_negative <= sine_negative[rotation_slot(stage, 3)];
+          next_cosine = cosine[rotation_slot(stage, 3)];
+          next_sine = sine[rotation_slot(stage, 3)];
+          next_cosine_negative = cosine_negative[rotation_slot(stage, 3)];
+          next_sine_negative = sine_negative[rotation_slot(stage, 3)];
         end
       endcase
     end
 
-    // Partial products, c x - s y and s x + c y, each sign applied by inverting its rows
-    always_comb begin
-      for (int j = 0; j < 13; j++) begin
-        rows_first[j] = product_row(x, stage_cosine[j], stage_cosine_negative, j);
-        rows_first[13 + j] = product_row(y, stage_sine[j], ~stage_sine_negative, j);
-        rows_second[j] = product_row(x, stage_sine[j], stage_sine_negative, j);
-        rows_second[13 + j] = product_row(y, stage_cosine[j], stage_cosine_negative, j);
-      end
-      rows_first[26] = SIGN_CONSTANT | (stage_cosine_negative ? WIDTH'(stage_cosine) : '0);
-      rows_first[27] = stage_sine_negative ? '0 : WIDTH'(stage_sine);
-      rows_second[26] = SIGN_CONSTANT | (stage_cosine_negative ? WIDTH'(stage_cosine) : '0);
-      rows_second[27] = stage_sine_negative ? WIDTH'(stage_sine) : '0;
+    always_ff @(posedge core_clk) begin
+      x <= operand_x[issue_next];
+      y <= operand_y[issue_next];
+      cosine_digits <= booth_digits(next_cosine, next_cosine_negative);
+      sine_digits <= booth_digits(next_sine, next_sine_negative);
     end
+
+    always_comb begin
+      for (int i = 0; i < DIGITS; i++)
+        sine_negated[i] = sine_digits[i] ^ 3'b100;
+    end
+
+    // c x - s y and s x + c y
+    assign rows_first = product_rows(x, cosine_digits, y, sine_negated);
+    assign rows_second = product_rows(x, sine_digits, y, cosine_digits);
 
     txbf_csa #(.WIDTH(WIDTH), .ROWS(ROWS)) u_csa_first (
       .rows  (rows_first),

@@ -24,19 +24,63 @@ module txbf_mapper #(
   localparam int PERIOD = (16 + L - 1) / L;                  // product cycles per tone
   localparam int PHASE_BITS = (PERIOD > 2) ? $clog2(PERIOD) : 1;
   localparam int WIDTH = 27;                                 // full-precision sum of four products
-  localparam int LANE_ROWS = 26;
+  localparam int DIGITS = 6;                                 // radix-4 digits of a 12-bit sample
+  localparam int LANE_ROWS = 2 * DIGITS + 1;
   localparam int SUM_ROWS = 1 + 2 * L;
 
-  // Sum of the constants that the sign rows of 24 partial products leave behind
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(1 << 24) + (1 << 12));
+  // Inverting the sign bit of a row adds 2^12 at the row's weight in place of a sign extension.
+  // The constant takes the offsets of all twelve rows back out.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-2 * (1 << 12) * (((1 << (2 * DIGITS)) - 1) / 3));
 
-  // One partial-product row of a 12x12 signed product. The sign bit of the row is inverted and
-  // its weight moved into SIGN_CONSTANT, so the rows need no sign extension.
-  function automatic logic [WIDTH-1:0] product_row(logic [11:0] multiplicand, logic bit_set,
-                                                   logic invert, int shift);
-    logic [11:0] row;
-    row = bit_set ? (invert ? ~multiplicand : multiplicand) : 12'd0;
-    return WIDTH'({~row[11], row[10:0]}) << shift;
+  // Radix-4 Booth digits of a 12-bit sample, each as negate, two and one
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(logic [11:0] value);
+    logic [12:0]            padded;
+    logic [DIGITS-1:0][2:0] digits;
+    padded = {value, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [2:0] bits;
+      bits = padded[2 * i +: 3];
+      digits[i][0] = bits[1] ^ bits[0];
+      digits[i][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[i][2] = bits[2];
+    end
+    return digits;
+  endfunction
+
+  // One Booth row of a 12-bit coefficient, in ones' complement when negated. The negate bit that
+  // completes the two's complement is added by the tree at the row's own weight.
+  function automatic logic [WIDTH-1:0] booth_row(logic [11:0] multiplicand, logic [2:0] digit,
+                                                 int shift);
+    logic [12:0] magnitude;
+    logic [12:0] row;
+    magnitude = ({13{digit[0]}} & {multiplicand[11], multiplicand}) | ({13{digit[1]}} & {multiplicand, 1'b0});
+    row = magnitude ^ {13{digit[2]}};
+    return WIDTH'({~row[12], row[11:0]}) << shift;
+  endfunction
+
+  // Rows of a + b, digits of a first. The two weights below a row's own are free, so the
+  // negate bit of each row is placed in the row above it. The two top negate bits are
+  // half-added into the constant row.
+  function automatic logic [LANE_ROWS-1:0][WIDTH-1:0] product_rows(
+      logic [11:0] multiplicand_a, logic [DIGITS-1:0][2:0] digits_a,
+      logic [11:0] multiplicand_b, logic [DIGITS-1:0][2:0] digits_b);
+    logic [LANE_ROWS-1:0][WIDTH-1:0] rows;
+    logic                            top_a;
+    logic                            top_b;
+    for (int i = 0; i < DIGITS; i++) begin
+      rows[i] = booth_row(multiplicand_a, digits_a[i], 2 * i);
+      rows[DIGITS + i] = booth_row(multiplicand_b, digits_b[i], 2 * i);
+    end
+    for (int i = 1; i < DIGITS; i++) begin
+      rows[i][2 * i - 2] = digits_a[i - 1][2];
+      rows[DIGITS + i][2 * i - 2] = digits_b[i - 1][2];
+    end
+    top_a = digits_a[DIGITS - 1][2];
+    top_b = digits_b[DIGITS - 1][2];
+    rows[2 * DIGITS] = SIGN_CONSTANT;
+    rows[2 * DIGITS][2 * DIGITS - 2] = top_a ^ top_b;
+    rows[2 * DIGITS][2 * DIGITS - 1] = top_a & top_b;
+    return rows;
   endfunction
 
   // READ STAGE
@@ -111,6 +155,9 @@ module txbf_mapper #(
     logic [11:0]                     vq;
     logic [11:0]                     xi;
     logic [11:0]                     xq;
+    logic [DIGITS-1:0][2:0]          xi_digits;
+    logic [DIGITS-1:0][2:0]          xq_digits;
+    logic [DIGITS-1:0][2:0]          xq_negated;
     logic [LANE_ROWS-1:0][WIDTH-1:0] rows_i;
     logic [LANE_ROWS-1:0][WIDTH-1:0] rows_q;
     logic [WIDTH-1:0]                sum_i;
@@ -128,19 +175,20 @@ module txbf_mapper #(
     assign xi = sample[lane][11:0];
     assign xq = sample[lane][23:12];
 
-    // I = VI xI - VQ xQ, Q = VI xQ + VQ xI
+    // Sample digits, and those of -xQ for the I sum
+    // The sample is recoded rather than the coefficient, so that the stream select feeds the
+    // recoders and not every row.
+    assign xi_digits = booth_digits(xi);
+    assign xq_digits = booth_digits(xq);
+
     always_comb begin
-      for (int j = 0; j < 12; j++) begin
-        rows_i[j] = product_row(vi, xi[j], j == 11, j);
-        rows_i[12 + j] = product_row(vq, xq[j], j != 11, j);
-        rows_q[j] = product_row(vi, xq[j], j == 11, j);
-        rows_q[12 + j] = product_row(vq, xi[j], j == 11, j);
-      end
-      rows_i[24] = SIGN_CONSTANT | (WIDTH'(xi[11]) << 11) | WIDTH'(xq[10:0]);
-      rows_i[25] = '0;
-      rows_q[24] = SIGN_CONSTANT | (WIDTH'(xq[11]) << 11);
-      rows_q[25] = WIDTH'(xi[11]) << 11;
+      for (int i = 0; i < DIGITS; i++)
+        xq_negated[i] = xq_digits[i] ^ 3'b100;
     end
+
+    // I = VI xI - VQ xQ, Q = VI xQ + VQ xI
+    assign rows_i = product_rows(vi, xi_digits, vq, xq_negated);
+    assign rows_q = product_rows(vi, xq_digits, vq, xi_digits);
 
     txbf_csa #(.WIDTH(WIDTH), .ROWS(LANE_ROWS)) u_csa_i (
       .rows  (rows_i),
