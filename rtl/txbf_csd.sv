@@ -1,4 +1,4 @@
-// CSD rotator with the output register, skid and pipeline stall.
+// CSD rotator with the output register and pipeline stall.
 module txbf_csd (
   input  logic         core_clk,
   input  logic         scan_en,
@@ -253,44 +253,35 @@ module txbf_csd (
     end
   end
 
-  // OUTPUT REGISTER AND SKID
-  // The raw chain_ready steers these two registers, because the stall from its port register
-  // acts one edge late. At most one sample arrives after a refusal, and the skid holds it.
-  logic         ready_q;
-  logic         push;
-  logic         output_free;
-  logic         skid_valid;
-  logic [111:0] skid_data;
+  // OUTPUT REGISTER
+  // A tone takes at least two product cycles, so samples reach this register at least two
+  // advancing edges apart. A refused sample therefore leaves at the first edge with chain_ready
+  // high, and the stall from the port register holds the next one back until then. No skid is
+  // needed behind the output register for any L from 3 to 8.
+  logic ready_q;
+  logic push;
 
   assign push = advance & rotate_valid;
-  assign output_free = ~chain_valid | chain_ready;
 
   always_ff @(posedge core_clk) begin
     ready_q <= chain_ready;
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst)
       chain_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (output_free) begin
-      chain_valid <= skid_valid | push;
-      skid_valid <= skid_valid & push;
-    end else begin
-      skid_valid <= skid_valid | push;
-    end
+    else if (push)
+      chain_valid <= 1'b1;
+    else if (chain_ready)
+      chain_valid <= 1'b0;
   end
 
   always_ff @(posedge core_clk) begin
-    if (output_free && skid_valid)
-      chain_data <= skid_data;
-    else if (output_free && push)
+    if (push)
       chain_data <= rotated;
-    if (push && (skid_valid || !output_free))
-      skid_data <= rotated;
   end
 
   assign advance = ready_q | ~chain_valid;
-  assign busy = phase_valid | rotate_valid | chain_valid | skid_valid;
+  assign busy = phase_valid | rotate_valid | chain_valid;
 
 endmodule

@@ -985,6 +985,10 @@ module txbf_tb;
         fail($sformatf("tone pass stuck at tone %0d with %0d samples outstanding",
                        tone_next, fifo_tail - fifo_head));
     end
+
+    // The next step may drive ports directly, so it starts on a falling edge, clear of the
+    // rising edge at which the DUT samples them.
+    @(negedge core_clk);
   endtask
 
   task automatic send_pass();
