@@ -1,0 +1,172 @@
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+BUILD ?= build/txbf
+NUM_CORES = 4
+
+RTL := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null | grep -v '^sim/')
+RESULTS = $(BUILD)/results/asap7/txbf/base
+REPORTS = $(BUILD)/reports/asap7/txbf/base
+STAMPS = $(BUILD)/stamps
+STAGE = flow/stage.sh
+
+# The platform sets its own DONT_USE_CELLS, so the list is given on the command line.
+# DFFHQx4 is left out because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT only. Timing repair may then move critical cells to SLVT, which keeps
+# SLVT inside the specification's 25% of cells.
+DONT_USE_SYNTH = $(DONT_USE) *_ASAP7_75t_SL
+
+# The flow's steps depend on each other, so its make always runs one job at a time.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  TXBF_ROOT=$(CURDIR) \
+  TXBF_RTL="$(abspath $(RTL))" \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/scan_stitch.tcl
+SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
+SPEF_SLOW ?= build/signoff/txbf/parasitics/slow.spef
+SPEF_FAST ?= build/signoff/txbf/parasitics/fast.spef
+
+
+.PHONY: all synth floorplan place cts route final signoff ci ci-function ci-flow ci-placed check-floorplan check-placed \
+        check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
+
+all: place
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.sha
+
+# Yosys sees only the settings above the floorplan section, so that later edits keep its netlist.
+$(BUILD)/synth_settings.mk: FORCE
+	@mkdir -p $(BUILD)
+	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@
+
+$(STAMPS)/yosys.sha: $(BUILD)/synth_settings.mk FORCE
+	@test -n "$(RTL)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(STAGE) $@ $(BUILD)/synth.v $(RTL) $(BUILD)/synth_settings.mk flow/synth_keep.tcl -- bash -c '\
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys && \
+	  cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v'
+	python3 flow/cell_counts.py $(REPORTS)/synth_stat.txt | tee $(BUILD)/cell_counts.txt
+
+$(STAMPS)/synth.sha: $(STAMPS)/yosys.sha FORCE
+	$(STAGE) $@ $(RESULTS)/1_synth.odb $< $(SDC) -- bash -c '\
+	  cp constraints/txbf_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth'
+
+outline: synth
+	TXBF_ROOT=$(CURDIR) TXBF_DB=$(RESULTS)/1_synth.odb openroad -exit -no_splash -threads $(NUM_CORES) flow/outline.tcl
+
+# FLOORPLAN, MACROS, TAPS, POWER GRID
+floorplan: $(STAMPS)/floorplan.sha
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	$(STAGE) $@ $(BUILD)/floorplan.odb $< flow/config.mk $(FLOOR_SCRIPTS) $(SDC) -- bash -c '\
+	  $(ORFS) do-floorplan && \
+	  cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb'
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+place: $(STAMPS)/place.sha
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(STAGE) $@ $(BUILD)/placed.odb $< flow/config.mk $(PLACE_SCRIPTS) -- bash -c '\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/placed.odb'
+
+# LATER STAGES
+cts: $(STAMPS)/cts.sha
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(STAGE) $@ $(RESULTS)/4_cts.odb $< flow/config.mk flow/clock.tcl -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+route: $(STAMPS)/route.sha
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(STAGE) $@ $(RESULTS)/5_route.odb $< flow/config.mk -- \
+	  $(ORFS) do-route
+
+final: $(STAMPS)/final.sha
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	$(STAGE) $@ $(BUILD)/6_final.odb $< flow/config.mk flow/final.tcl -- bash -c '\
+	  $(ORFS) do-finish && \
+	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(BUILD)/'
+
+# One repair round on the final database with sign-off's parasitics
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  TXBF_SPEF_SLOW=$(CURDIR)/$(SPEF_SLOW) TXBF_SPEF_FAST=$(CURDIR)/$(SPEF_FAST)
+
+signoff: final
+	signoff run signoff/txbf.toml -j $(NUM_CORES)
+
+# CHECKS
+signoff-fn:
+	signoff run signoff/txbf.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/signoff_fn
+
+bench-every-l:
+	@if [ -x tests/run_every_l.sh ]; then tests/run_every_l.sh; \
+	elif [ -f tests/run_every_l.py ]; then python3 tests/run_every_l.py; \
+	else echo "FAIL: no bench script for every L"; exit 1; fi
+
+check-placed: check-placed-func check-placed-shift
+
+check-placed-%:
+	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$* \
+	  TXBF_DB=$(CURDIR)/$(BUILD)/placed.odb TXBF_MODE=$*
+
+signoff-early:
+	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
+	signoff run signoff/txbf.toml -j $(NUM_CORES) --early $(BUILD)/placed.odb
+
+check-floorplan:
+	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
+	TXBF_DB=$(BUILD)/placed.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+check-floorplan-bad:
+	flow/expect_fail.sh tests/cases/floorplan_bad.expect -- \
+	  env TXBF_DEF=tests/cases/floorplan_bad.def TXBF_CONFIG=tests/cases/floorplan_bad.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+# The bench lane and the flow lane run side by side, and the checks of the placed database run together.
+CI_STEP = flow/ci_step.sh
+
+ci:
+	@rm -rf build/ci/steps
+	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@passed=$$(grep -l '^passed' build/ci/steps/*.result | wc -l); \
+	failed=$$(grep -l '^FAILED' build/ci/steps/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq 10
+
+ci-function:
+	@$(CI_STEP) signoff-fn $(MAKE) --no-print-directory signoff-fn
+	@$(CI_STEP) bench-every-l $(MAKE) --no-print-directory bench-every-l
+	@$(CI_STEP) check-xreset $(MAKE) --no-print-directory check-xreset
+	@$(CI_STEP) checks-bad $(MAKE) --no-print-directory -k checks-bad
+
+ci-flow:
+	@$(CI_STEP) check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad
+	@$(CI_STEP) synth $(MAKE) --no-print-directory synth
+	@$(CI_STEP) floorplan --after synth $(MAKE) --no-print-directory floorplan
+	@$(CI_STEP) place --after floorplan $(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory -j 4 ci-placed
+
+ci-placed: ci-check-placed-func ci-check-placed-shift ci-signoff-early ci-check-floorplan ci-check-vt-share
+
+ci-%:
+	@$(CI_STEP) $* --after place $(MAKE) --no-print-directory $*
+
+include checks/checks.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,71 @@
+CHECKS_OUT = build/checks
+EXPECT_FAIL = flow/expect_fail.sh
+
+# Latest layout that has a clock tree, and latest netlist with scan chains.
+CLOCK_TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+SCAN_DESIGN ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(BUILD)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb))
+VT_DESIGN ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb $(RESULTS)/1_synth.odb))
+BENCH_LOGS ?=
+
+.PHONY: checks checks-bad check-xreset check-xreset-bad check-scan-shift check-scan-shift-bad \
+        check-clock-tree check-clock-tree-bad check-vt-share check-vt-share-bad \
+        check-bench-figures check-bench-figures-bad
+
+checks: check-xreset check-scan-shift check-clock-tree check-vt-share check-bench-figures
+
+checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad
+
+# FOUR-STATE RESET
+check-xreset:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/xreset.py --out $(CHECKS_OUT)/xreset
+
+check-xreset-bad:
+	$(EXPECT_FAIL) tests/cases/xreset_reset_ignored.expect -- \
+	  env FLOW_HOME=$(FLOW_HOME) python3 checks/xreset.py --out $(CHECKS_OUT)/xreset_bad --replace tests/cases/xreset_reset_ignored.sv
+
+# SCAN SHIFT
+check-scan-shift:
+	@test -n "$(SCAN_DESIGN)" || { echo "FAIL scan_shift: no stitched netlist or database, run make place"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py $(SCAN_DESIGN) --out $(CHECKS_OUT)/scan_shift
+
+check-scan-shift-bad:
+	$(EXPECT_FAIL) tests/cases/scan_shift_enable_low.expect -- \
+	  env FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py tests/cases/scan_shift_enable_low.v --out $(CHECKS_OUT)/scan_shift_bad
+
+# CLOCK TREES
+# One openroad session per corner, run through the flow so that it reads the flow's Liberty lists.
+check-clock-tree:
+	@test -n "$(CLOCK_TREE_DB)" || { echo "FAIL clock_tree: no database with a clock tree, run make cts"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_tree.tcl LOG_DIR=$(CURDIR)/$(CHECKS_OUT)/clock_tree \
+	    RUN_LOG_NAME_STEM=$$corner CHECK_DB=$(abspath $(CLOCK_TREE_DB)) CHECK_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+check-clock-tree-bad:
+	@mkdir -p $(CHECKS_OUT)/clock_tree_bad
+	$(EXPECT_FAIL) tests/cases/clock_tree_no_tree.expect -- \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_tree.tcl LOG_DIR=$(CURDIR)/$(CHECKS_OUT)/clock_tree_bad \
+	    RUN_LOG_NAME_STEM=slow CHECK_DB=$(CURDIR)/tests/cases/clock_tree_no_tree.v \
+	    CHECK_SDC=$(CURDIR)/tests/cases/clock_tree_no_tree.sdc CHECK_CORNER=slow
+
+# THRESHOLD VOLTAGE MIX
+check-vt-share:
+	@test -n "$(VT_DESIGN)" || { echo "FAIL vt_share: no database, run make synth"; exit 1; }
+	python3 checks/vt_share.py $(VT_DESIGN) --out $(CHECKS_OUT)/vt_share
+
+check-vt-share-bad:
+	$(EXPECT_FAIL) tests/cases/vt_share_slvt_heavy.expect -- \
+	  python3 checks/vt_share.py tests/cases/vt_share_slvt_heavy.v --out $(CHECKS_OUT)/vt_share_bad
+
+# BENCH FIGURES
+# With BENCH_LOGS set to a signoff output folder, its logs are read instead of running the bench.
+check-bench-figures:
+	python3 checks/bench_figures.py --out $(CHECKS_OUT)/bench_figures $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
+
+check-bench-figures-bad:
+	$(EXPECT_FAIL) tests/cases/bench_figures_short.expect -- \
+	  python3 checks/bench_figures.py --from tests/cases/bench_figures_short \
+	    --out $(CHECKS_OUT)/bench_figures_bad --csv $(CHECKS_OUT)/bench_figures_bad.csv

@@ -1,0 +1,66 @@
+# DESIGN
+export DESIGN_NAME = txbf
+export DESIGN_NICKNAME = txbf
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(TXBF_RTL)
+export SDC_FILE = $(TXBF_ROOT)/constraints/txbf_func.sdc
+# The flow times scan enable as a free input, so that shift paths get hold repair.
+export TXBF_SCAN_FREE = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+# The units of the plan and the three wrappers keep their hierarchy, so that cells can be counted per unit
+# and the macro instances keep their names. Helper modules such as the carry-save adders are flattened into
+# their unit, because a constant at a kept boundary costs one tie cell per pin.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(TXBF_ROOT)/flow/synth_keep.tcl
+# No module is large enough to be kept for its size alone.
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# The sine tables of the decoder and the CSD rotators are constant arrays of up to 6,656 bits, which map to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+# Sized from the first synthesis by flow/outline.tcl for 56% utilization after the scan swap and taps.
+# The die is 1.6:1 and the core is inset by eight rows on every side.
+export DIE_AREA = 0 0 261.36 163.35
+export CORE_AREA = 2.16 2.16 259.2 161.19
+# Width of the channel between the pin edges of a macro pair, in um
+export TXBF_CHANNEL = 15.0
+
+export PRE_IO_PLACEMENT_TCL = $(TXBF_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(TXBF_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TXBF_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TXBF_ROOT)/flow/pdn.tcl
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TXBF_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TXBF_ROOT)/flow/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TXBF_ROOT)/flow/final.tcl

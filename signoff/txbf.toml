@@ -1,0 +1,38 @@
+include = "signoff/txbf.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/txbf/synth.v"
+odb = "build/txbf/6_final.odb"
+gds = "build/txbf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txbf_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and enters its own domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, so the tester drives the resets straight into the reset logic"

@@ -1,0 +1,5 @@
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M9
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_ROWS_HALO_X = 0
