@@ -32,8 +32,8 @@ not claim that any of them has passed.
    * - R2
      - With only a registered ``chain_ready`` the output register loads the next sample at the edge where the IFFT refuses the current one, and that sample is lost.
      - serious
-     - The output register and a one-entry skid are steered by the unregistered ``chain_ready``. The registered copy drives the stall tree.
-     - ``+test=stalls``
+     - The pipeline advances when the registered ready is high or the output register is empty, and a tone takes at least two product cycles at every ``L``, so samples reach the output register at least two advancing edges apart. A refused sample then stays in the output register until the first edge with ``chain_ready`` high, and the next sample cannot load before that edge. The raw ``chain_ready`` drives only the ``chain_valid`` register. The specification gives the argument in section Stall.
+     - ``+test=stalls`` (random one-cycle pulses at every phase of the tone slot)
    * - R3
      - A stall right after a store read is seen only after chip enable has dropped, so ``rd_out`` is undefined when the read register finally loads.
      - serious
@@ -62,7 +62,7 @@ not claim that any of them has passed.
    * - R8
      - ``tone_ready`` reacted one edge late. A tone accepted on the first stalled edge went into a register whose clock was off, and a tone accepted at the edge where ownership left MAPPER reached the macros under the decoder.
      - serious
-     - A one-entry holding register outside the stall takes that tone. Leaving MAPPER waits for an edge with ``tone_ready`` low and no transfer, then for an empty pipeline.
+     - The input register holds that tone until stage 1 can take it, and ``tone_ready`` is low while it is full. Leaving MAPPER waits for an edge with ``tone_ready`` low and no transfer, then for an empty pipeline.
      - ``+test=stalls``, ``+test=owner``
    * - R9
      - After a core reset at beat 300 of 768 the ingest read beat 301 as a header, and a header of 500 groups at base 400 wrapped and overwrote other users' entries.
@@ -77,7 +77,7 @@ not claim that any of them has passed.
    * - R11
      - At ``L`` = 8 a registered ready alone left the output skid unbounded.
      - minor
-     - R2's fix removes it, since the output now sees a refusal at the same edge.
+     - R2's fix removes the skid. At ``L`` = 8 a tone still takes two product cycles, the least spacing for which the argument holds, so one output register is enough.
      - every-L run, ``+test=stalls`` at ``L`` = 8
    * - R12
      - The mapper's idle test ended at the read register. At ``L`` = 3 the lanes read it until edge 10 while a host read could reload it.
@@ -92,7 +92,7 @@ not claim that any of them has passed.
    * - R14
      - The CSD final add, rounding, saturation and skid select at edge 12 came to about 960 ps at SS with LVT cells, against 941 ps.
      - serious
-     - Rounding by a compound adder, the stage budgeted in the specification, SLVT cells allowed there (about 1,500 cells, well inside the 25% cap), and a reserve edge from removing the channel address register.
+     - Rounding by a compound adder, the stage budgeted in the specification, SLVT cells allowed there (about 1,500 cells, well inside the 25% cap), and a reserve edge from removing the channel address register. Without the skid select the stage is estimated at 763 ps with LVT cells.
      - placed timing at SS with scan, clock gates, OCV and uncertainty, slack of this path in runs/
    * - R15
      - A 26-tone RU spans group offsets 0 to 6, so 74 separately steered RUs needed 518 entries against 512.
@@ -122,7 +122,7 @@ not claim that any of them has passed.
    * - S3
      - The decoder counted as idle between entry writes, so an owner change could take effect in the middle of a report and the mapper steered with half new and half old entries.
      - serious
-     - The decoder is busy from its first to its last entry write of a report, and a change waits for it. The decoder starts no report while a change away from DECODER is pending.
+     - The decoder is busy from the edge at which it starts a report to its last entry write, and a change waits for it. Busy rises more than 40 cycles before the first entry write, so a change requested while the decoder pipeline fills cannot take effect before that write. The decoder starts no report while a change away from DECODER is pending.
      - ``+test=owner``
    * - S4
      - An IFFT that raises ``chain_ready`` only after it sees ``chain_valid`` never got a sample, because with the registered ready alone as the advance the pipeline never moved.

@@ -67,9 +67,9 @@ port's clock where its valid and ready are both high.
 The AXI slave has no ``prot`` signals. The port timing budgets are given in
 the specification, section Timing targets.
 
-``chain_ready`` is the one input that also acts in the cycle in which it
-arrives. Besides its port register it steers the output register and the
-output skid, so a refusal is honoured at the same edge.
+``chain_ready`` is the one input that acts at the edge at which it arrives,
+beside its port register. At an edge where the chain samples transfer,
+``chain_valid`` falls unless new samples take their place at that edge.
 
 
 Sample formats
@@ -100,7 +100,8 @@ not specified, so a testbench must rely only on the handshake. ``tone_ready``
 is low in the following cases.
 
 * The store is not owned by MAPPER, or a change of owner is pending.
-* The input holding register is full after a stall.
+* The input register still holds a tone that a stall has kept out of the
+  pipeline.
 * The core is in reset or has just left it (see Resets).
 
 Each tone yields exactly one chain transfer, in the order of the tones. Unused
@@ -233,10 +234,16 @@ value. A change is pending while it differs from the current owner, and
 ``OWNER_STATUS`` [4] shows this. The change takes effect once the current owner
 is idle, as the specification describes in section Memory ownership. A write of
 3 is refused with SLVERR and changes nothing. A new request while a change is
-pending replaces it, and writing the current owner cancels it.
-``OWNER_STATUS`` [8] is high when no tone is left in the pipeline, the output
-register or the skid, and [9] is high from the decoder's first entry write of
-a report until its last.
+pending replaces it. Writing the current owner while a change is pending
+cancels the change, and is a no-op when none is pending. A write that arrives
+in the cycle in which the pending change would take effect is taken first, so
+the change never completes under the request that the write replaces.
+
+``OWNER_STATUS`` [8] is high when no tone is left in the input register, the
+pipeline or the output register. [9] (decoder busy) rises at the edge at
+which the decoder starts a report, more than 40 cycles before its first entry
+write, and falls at the edge at which the store takes the report's last entry
+write.
 
 Feedback status
 ---------------
@@ -253,7 +260,8 @@ Feedback status
    === ===============================================================================================
 
 ``FB_STATUS`` [6:4] keeps the code of the last dropped report until the next
-drop, and [31:16] the tag of the last header taken. ``FB_EVENTS`` [0] is set
+drop. [31:16] holds the tag of the last header taken, and it is updated by
+every header, including one that fails its checks. ``FB_EVENTS`` [0] is set
 when a report's last group has been written and [1] when a report is dropped.
 A write of 1 clears an event bit. An event that occurs in the same cycle as the
 write that clears it stays set. The two counts in ``FB_COUNT`` wrap at 65535.
@@ -264,9 +272,9 @@ CSD shifts and RU map
 A write to ``CSD_SHIFT[c]`` or ``RU_MAP[r]`` while MAPPER is the current owner,
 pending change or not, is refused with SLVERR and changes nothing. A write of
 ``Nss`` 5 to 7 is refused the same way under every owner. Reads are always
-served. ``Nss`` resets to 0 on a core reset. ``B(r)`` is not reset and reads
-as an undefined value until it is first written. The base and Nss of a row are
-always written together.
+served. ``Nss`` resets to 0 on a core reset. ``B(r)`` is not reset. It keeps
+its value through a core reset and is undefined after power-up until it is
+first written. The base and Nss of a row are always written together.
 
 Store window
 ------------
@@ -331,8 +339,10 @@ Owner change with traffic in flight
   steered. The change waits until every accepted tone has left through the
   chain port, so the order between the last tones and the change is fixed.
   While ``chain_ready`` stays low the change waits.
-* A change away from DECODER during a report waits for the report's last entry
-  write. The mapper therefore never sees a half-applied report.
+* A change away from DECODER requested once the decoder has started a report
+  waits for the report's last entry write. This holds also while the decoder
+  pipeline fills, before the first entry write. The mapper therefore never
+  sees a half-applied report.
 * A change to DECODER while a report is held starts the decoder at once. A
   change away from DECODER requested before the decoder starts a held report
   keeps the report held.
@@ -440,11 +450,13 @@ Reset mid-transfer, by port
   After the reset the ingest discards beats until one with ``fb_first``, so
   the rest of an interrupted report is ignored and the next complete report is
   decoded.
-* AXI on a core reset. Every access that the front end holds without a
-  response yet, handed over or not, is answered with SLVERR and read data 0.
-  A response already given is delivered as it is. A write handed over just before
-  the reset may or may not have taken effect. No AW, W or AR is accepted until
-  the core is out of reset.
+* AXI on a core reset. An access that the core has performed by edge ``R``
+  gets its own response. An access that was handed over to the core but not
+  performed by then is answered with SLVERR and read data 0, and has had no
+  effect. An access that the front end has captured but not yet handed over
+  waits through the reset, is handed over after it and is served normally. A
+  response already given is delivered as it is. No AW, W or AR is accepted
+  until the core is out of reset.
 * AXI on an AXI reset. An access already handed to the core completes there
   and gets no response. Accesses captured but not handed over are dropped.
   The store window is cleared, and the core streams carry on undisturbed.

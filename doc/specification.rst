@@ -12,14 +12,16 @@ delivered by the MAC, or computed by firmware (MU precoders) and written over
 AXI4-Lite.
 
 We harden the block as one flat ASAP7 level named ``txbf`` (top module
-``txbf``) at 1.0625 GHz with eight ``fakeram_256x128`` macros and about 50,000
-cells. Ports, report beats and registers are specified in the interface
-document (Coelacanth-TXBF interface). This document holds the architecture,
-the arithmetic, the clocking, the pipeline budget and the floorplan.
+``txbf``) at 1.0625 GHz with eight ``fakeram_256x128`` macros. Ports, report
+beats and registers are specified in the interface document (Coelacanth-TXBF
+interface). This document holds the architecture, the arithmetic, the clocking,
+the pipeline budget and the floorplan.
 
-The number of mapper lanes is the parameter ``L``. We plan on ``L`` = 4 and
-every figure below is for ``L`` = 4 unless stated. The RTL and the model accept
-``L`` from 3 to 8.
+The number of mapper lanes is the parameter ``L``. The RTL and the model accept
+``L`` from 3 to 8, and we build with ``L`` = 4. It is the smallest ``L`` that
+meets the 13-cycle latency (``L`` = 3 gives 15), so it comes nearest the
+planned 50,000 cells, and every larger ``L`` adds lanes. Every figure below is
+for ``L`` = 4 unless stated.
 
 
 Units and data flow
@@ -60,7 +62,7 @@ into the store. The AXI front end sits below the north edge.
      - ``L`` complex multiply-accumulate lanes, rounding and saturation to 14 bits
    * - ``txbf_csd``
      - core_clk
-     - four phase rotators driven from a quarter-wave sine table
+     - four phase rotators driven from a quarter-wave sine table, the output register and the advance signal
    * - ``txbf_sram``
      - core_clk
      - wrapper of one ``fakeram_256x128``
@@ -147,12 +149,12 @@ the reset.
 Core reset alone
 ----------------
 
-A core reset clears the pipeline, the input holding register, the output skid,
-the ingest and the decoder. ``tone_ready``, ``fb_ready`` and ``chain_valid``
-are low until the reset ends. The owner returns to MAPPER, the RU map Nss
-fields and the CSD shifts return to 0, the status and event registers clear,
-and the store window is cleared as on an AXI reset. The store and staging
-macros and the RU map base fields keep their contents.
+A core reset clears the pipeline from the input register to the output
+register, the ingest and the decoder. ``tone_ready``, ``fb_ready`` and
+``chain_valid`` are low until the reset ends. The owner returns to MAPPER, the
+RU map Nss fields and the CSD shifts return to 0, the status and event
+registers clear, and the store window is cleared as on an AXI reset. The store
+and staging macros and the RU map base fields keep their contents.
 
 After the reset the ingest hunts for a beat with ``fb_first`` high and
 discards every other beat, so a report already in progress is dropped while
@@ -160,9 +162,13 @@ the next complete report is decoded. A decoder that was writing a report stops
 at once, so the store may hold a mix of the new report's first groups and
 older entries.
 
-The AXI front end is not reset. It answers every access that it holds without
-a response yet, handed over or not, with SLVERR (read data 0), and accepts no
-new AW, W or AR while any core tap is asserted.
+The AXI front end is not reset, and it accepts no new AW, W or AR while any
+core tap is asserted. An access that was handed over to the core but not
+performed by the edge at which the first core tap asserts gets SLVERR with
+read data 0, and has had no effect, because the core performs nothing after
+that edge. An access performed by then gets its own response. An access that
+the front end has captured but not yet handed over waits, and is served after
+the core leaves reset.
 
 AXI reset alone
 ---------------
@@ -289,6 +295,18 @@ The ``L`` lanes take the 16 products of a tone in stream-major order (index
 ``L`` = 4 lane ``c`` owns chain ``c`` and takes one stream per cycle. Because
 the sums stay exact, the result does not depend on ``L``.
 
+Each lane is a pair of radix-4 Booth multiplier trees, one for the I sum and
+one for the Q sum. The 12-bit stream sample is recoded into six Booth digits
+and the coefficient is the multiplicand, so the stream select drives only the
+recoders. Each tree adds the six rows of one product, the six rows of the
+other and one constant row (13 rows) into carry-save form. A row is formed in
+ones' complement with an inverted sign bit, its negate bit sits in a free
+position of the row above, and the constant row takes out all the sign
+offsets. The read register shifts down by ``L`` coefficients after every
+product cycle, so each lane finds its coefficient at a fixed position and
+needs no multiplexer. The accumulator of each chain adds the carry-save pairs
+of its lanes to the running sum and keeps the sum as one 27-bit word.
+
 
 CSD arithmetic
 ==============
@@ -321,6 +339,15 @@ The rotator multiplies the mapper output ``z`` by ``c - js``, that is
 ``sat14(rne(. / 2^12))`` on each part, with the same rounding and clamp as the
 mapper. ``n_c = 0`` passes the sample unchanged. Chain ``c`` of ``chain_data``
 carries the rotator output of chain ``c``.
+
+The table look-up stage recodes the signed cosine and sine of each chain into
+seven radix-4 Booth digits, from the 13-bit magnitude with the negate bits
+flipped for a negative value, and registers the digits. The rotator then
+forms each output part from 15 rows (seven for the cosine product, seven for
+the sine product and one constant row) into carry-save form. The final add,
+the rounding and the clamp use a compound adder, which forms the upper sum
+for each carry out of the low twelve bits beside the low half, so rounding
+adds no carry chain after the final add.
 
 
 Feedback report and ingest
@@ -424,6 +451,42 @@ case.
 The reconstruction is the one of IEEE Std 802.11-2020, section Compressed
 beamforming feedback matrix.
 
+Rotators
+--------
+
+G43 acts on a unit column, so it needs no multiplier. It is applied as the
+column is loaded, and columns 2 and 3 start from ``(c, s)`` and ``(-s, c)`` in
+rows 3 and 4. Every other step turns one pair of elements. A Givens rotation
+is two steps (real parts, then imaginary parts) and ``D_i`` one step per row,
+sixteen steps in all. They share five plane rotators, one for each stage of a
+column pipeline. A column spends four cycles in each stage with one step per
+cycle, and a new column enters every four cycles, so a group of four columns
+leaves every 16 cycles for every ``Nc``.
+
+.. table:: Steps of each stage, in order
+
+   ===== ==============================================================
+   Stage Steps
+   ===== ==============================================================
+   0     D3 (phi33), G42 real, G42 imaginary
+   1     G32 real, G32 imaginary, G41 real, G41 imaginary
+   2     D2 (phi32), D2 (phi22), G31 real, G31 imaginary
+   3     G21 real, G21 imaginary, D1 (phi31), D1 (phi11)
+   4     D1 (phi21)
+   ===== ==============================================================
+
+G41 runs ahead of D2, and the rows of D2 and D1 are taken out of order, so that
+every operand is written two cycles before it is used. Steps on disjoint
+elements commute exactly in this arithmetic, so the result is the same as in
+the order given above.
+
+A rotator starts from two operand registers, loaded one cycle ahead with a
+result of the same edge forwarded, and from its angle as Booth digits. Each
+stage recodes the cosine and sine of its next step into seven radix-4 digits
+each and registers them in its angle register. Two 15-row trees form
+``c x - s y`` and ``s x + c y`` in carry-save form, and in the next cycle a
+compound adder adds, rounds by ``R`` and clamps.
+
 
 Memory ownership
 ================
@@ -446,12 +509,15 @@ edge at which the current owner is idle.
 
 * Leaving MAPPER. ``tone_ready`` drops at once, that is from the next edge. The
   change then waits for an edge with ``tone_ready`` low and no transfer, and
-  after that until no tone is left in the pipeline, the output register and the
-  skid. Chain samples keep draining at the pace of ``chain_ready``.
-* Leaving DECODER. The decoder is busy from its first entry write of a report
-  to its last entry write of that report, and the change waits until it is not
-  busy. The decoder does not start a new report while a change away from
-  DECODER is pending. A report is therefore never half applied.
+  after that until no tone is left in the pipeline or the output register.
+  Chain samples keep draining at the pace of ``chain_ready``.
+* Leaving DECODER. The decoder is busy (``decoder_busy``) from the edge at which
+  it starts a report to the edge at which the store takes the report's last
+  entry write, and the change waits until it is not busy. Busy rises more than
+  40 cycles before the first entry write, while the column pipeline fills, so
+  a change requested during the fill cannot take effect before that write.
+  The decoder does not start a new report while a change away from DECODER is
+  pending. A report is therefore never half applied.
 * Leaving HOST. The host is always idle, because the store window writes the
   macros only when its last word is written.
 
@@ -504,30 +570,32 @@ budgets, and there is no spare edge.
    * - Edge
      - Registered at the edge
    * - 1
-     - one-hot RU from the 74 start-tone compares, the group ``G(k)``, and the CSD phase products in carry-save form
+     - one-hot RU from the 74 start-tone compares, and the group offset ``G(k) - G(S(r))``
    * - 2
-     - RU map row (one-hot AND-OR), entry address in the address register of each macro channel, and the CSD phase final add
+     - RU map row (one-hot AND-OR), entry address in the address register of each macro channel
    * - 3
-     - macros take the address, and the CSD table look-up
+     - macros take the address
    * - 4
      - bank mux into the read register at the top of each channel
    * - 5
-     - multiplier stage 1 for stream 0 (partial products to carry-save)
+     - lane products of stream 0 in carry-save form
    * - 6 to 9
-     - accumulated sums of streams 0 to 3, with stage 1 of the next stream alongside
+     - accumulated sums of streams 0 to 3, with the products of the next stream alongside
+   * - 9
+     - CSD phase products ``k n_c`` of the four chains
    * - 10
-     - round half to even and saturate to 14 bits
+     - round half to even and saturate to 14 bits, and the CSD table look-up with Booth recoding
    * - 11
-     - CSD multiplier stage 1 to carry-save form
+     - CSD rotator products in carry-save form
    * - 12
-     - CSD final add with rounding by a compound adder, saturation and skid select, into the output register
+     - CSD final add with rounding by a compound adder and saturation, into the output register
    * - 13
      - the chain transfer
 
-The CSD phase is not needed until edge 11, so its path has idle stages. We
-split the phase product over edges 1 and 2 and look the table up at edge 3,
-because the whole product in one stage does not fit at SS with LVT cells (see
-the budget below). This changes no latency.
+The CSD phase product and table look-up run at edges 9 and 10, just ahead of
+the rotator. Only the 11-bit tone index then has to travel down the pipeline,
+in place of the sines and cosines of four chains, which would otherwise go
+through eight stages as 168 bits of Booth digits.
 
 For other ``L`` the latency is ``9 + ceil(16/L)`` edges, which is 15 for
 ``L`` = 3, 13 for ``L`` = 5, 12 for ``L`` = 6 or 7 and 11 for ``L`` = 8.
@@ -573,42 +641,45 @@ typical-only Liberty with the 10% typical-view derate and 5% OCV added.
 Wire is estimated at 0.6 ps/um for a buffered route, from the kit's wire RC
 (32 ohm/um and 0.17 fF/um) with a repeater every 130 um. Distances come from
 the floorplan below. The total applies the 5% OCV derate to logic and wire.
-All stage figures are estimates made before synthesis and are replaced by the
-placed timing in runs/.
+All stage figures are estimates from these cell delays, not from synthesis,
+and are replaced by the placed timing in runs/.
 
 .. table:: Stage budget at SS, LVT (estimates)
 
    ====== ========== ========= ========== =========== =========== =================================================================
    Edge   Logic (ps) Wire (ps) Total (ps) Budget (ps) Margin (ps) Worst path
    ====== ========== ========= ========== =========== =========== =================================================================
-   1      489        30        545        810         265         index fan-out, Booth select, three FA levels of the phase product
+   1      688        30        754        810         56          index fan-out, 74 compares, start-group AND-OR, 9-bit subtract
    2      575        90        698        810         112         one-hot select of 74 rows, 9-bit add, fan-out to three channels
-   3      405        30        457        810         353         CSD table look-up (nine levels)
    3      52         25        81         780         699         address register to macro pins
    4      48         12        63         636         573         macro output, bank mux, read register
-   5      428        90        544        810         266         coefficient select, partial products, three FA levels
-   6 to 9 637        10        679        810         131         three FA levels, 27-bit prefix add
+   5      771        90        904        810         -94         stream select, Booth recode and row select, five FA levels
+   6 to 9 526        10        563        810         247         first-product select, one FA level, 27-bit prefix add
+   9      725        30        793        810         17          index fan-out, Booth select, three FA levels, 11-bit prefix add
    10     542        90        664        810         146         sticky and round decision, 17-bit increment, saturation
-   11     694        10        739        810         71          sample fan-out, partial products, six FA levels
-   12     763        12        814        810         -4          28-bit compound add, round select, saturation, skid select
+   10     493        30        549        810         261         CSD table look-up (nine levels), Booth recode
+   11     694        10        739        810         71          sample fan-out, Booth row select, six FA levels
+   12     715        12        763        810         47          28-bit compound add, round select, saturation
    stall  347        180       553        783         230         ``ready_q`` to every stage clock-gate enable
-   port   256        90        363        465         102         ``chain_ready`` pin to the output register and skid
+   port   87         20        112        465         353         ``chain_ready`` pin to the ``chain_valid`` register
    ====== ========== ========= ========== =========== =========== =================================================================
 
-Edge 12 is the tightest stage and does not fit with LVT cells alone. Its logic
-may use SLVT cells, which bring it to about 684 ps and a margin of about 126 ps.
-It is about 1,500 cells, well inside the 25% SLVT cap. Edge 11 is next, at
-about 71 ps. If placement needs a further stage, the channel address register
+Edge 5 is the tightest stage and does not fit with LVT cells alone, because
+the lane reduces all 13 Booth rows to carry-save form in one cycle. Its logic
+may use SLVT cells, which bring it to about 750 ps and a margin of about 60 ps.
+The whole mapper is 16,751 cells, inside the 25% SLVT cap of about 21,600
+cells. The CSD phase product at edge 9 is next, at about 17 ps, then edge 12 at
+about 47 ps. If placement needs a further stage, the channel address register
 is removed and the macros take the address from the RU map logic at edge 2,
-which frees one edge for the CSD without changing the latency.
+which frees one edge without changing the latency.
 
 The ``chain_ready`` row counts from the mean clock arrival, with 423 ps taken
-outside, so its budget is 941 - 423 - 28 - 25 = 465 ps for about 340 loads.
+outside, so its budget is 941 - 423 - 28 - 25 = 465 ps for its two loads.
 The stall row ends at the ``ICGx1`` enable, so its budget uses the gate's
 setup.
 
-Stall and skid
---------------
+Stall
+-----
 
 ``chain_ready`` is registered at the port as ``ready_q``. The pipeline advances
 on an edge where ``ready_q`` is high or the output register is empty
@@ -617,15 +688,29 @@ on an edge where ``ready_q`` is high or the output register is empty
 signal drives, through one buffer tree, the enables of the stage clock gates
 and of the few ungated registers within one cycle.
 
-Because the registered stall acts one edge late, the output register and a
-one-entry skid are steered by the unregistered ``chain_ready``. On a refused
-edge the output register holds its sample and the skid takes the sample that
-arrives behind it, so no sample is lost. At the input a one-entry holding
-register outside the stall takes a tone accepted on the first stalled edge, and
-``tone_ready`` is low while it is full.
+The output register loads on an advancing edge that has a sample behind it.
+Otherwise ``chain_valid`` falls at an edge with ``chain_ready`` high. Besides
+its port register, the raw ``chain_ready`` drives only the ``chain_valid``
+register, and no skid is needed behind the output register. The argument is as
+follows.
 
-No sample is lost, duplicated or reordered under any pattern of
-``chain_ready``.
+* A tone takes ``ceil(16/L)`` product cycles, at least two for every ``L``
+  from 3 to 8, and every stage moves only on an advancing edge. Samples
+  therefore reach the output register at least two advancing edges apart.
+* Take an edge at which the output register holds a sample and
+  ``chain_ready`` is low. If ``ready_q`` is low, the output register is full
+  and the edge does not advance.
+* If ``ready_q`` is high, ``chain_ready`` was high at the previous edge. A
+  sample held then would have transferred, so the sample now held was loaded
+  at that previous edge. The next sample is at least two advancing edges
+  behind it and cannot load now.
+
+A refused sample is therefore never overwritten. It leaves at the first edge
+with ``chain_ready`` high, and the next sample may load at that same edge.
+
+At the input the port register holds a tone that a stall or the pacing keeps
+out of stage 1, and ``tone_ready`` is low while it is full. No sample is lost,
+duplicated or reordered under any pattern of ``chain_ready``.
 
 
 Scan and clock gating
@@ -655,20 +740,63 @@ come out of the port budget.
 Floorplan
 =========
 
-The outline is a rectangle with the width 1.6 times the height, at 56%
-utilization of cells and macros. Each macro is 16.72 um by 84 um, so the eight
-take 11,236 um2. With ``A`` the cell area after synthesis the core is
+Cell count
+----------
+
+The first full synthesis of the design, at the flow settings with LVT and RVT
+cells, gave 86,501 cells in 10,885 um2, against the 50,000 cells planned.
+
+.. table:: Cells by unit after synthesis
+
+   ================= ======
+   Unit              Cells
+   ================= ======
+   ``txbf_decoder``  25,442
+   ``txbf_csd``      23,207
+   ``txbf_mapper``   16,751
+   ``txbf_seq``      7,081
+   ``txbf_store``    4,932
+   ``txbf_ingest``   4,839
+   ``txbf_regs``     3,598
+   ``txbf_axi``      593
+   other             58
+   total             86,501
+   ================= ======
+
+The other cells are the clock gates, the reset synchronizers and the few
+registers of the top level.
+
+Outline
+-------
+
+The outline is the die, a rectangle with the width 1.6 times the height. Its
+utilization, the area of cells, taps and macros over the core area, is 56%.
+The core is inset by 2.16 um (eight rows of 0.27 um) on every side. With ``A``
+the total of cells, scan swap, taps and macros, the core must reach
 
 .. math::
 
-   A_{core} = \frac{A + 8 \times 16.72 \times 84}{0.56}, \qquad
-   H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
+   A_{core} = \frac{A}{0.56}
 
-At the first estimate of 8,000 um2 of cells this gives 34,350 um2, a core
-height of 146.5 um and a width of 234.4 um. The first synthesis of the full
-design sets ``A``, and the outline is frozen with the limits at RTL freeze.
-The ratio and the utilization are held on the core. The die adds the margin
-that the flow needs for pins.
+and the die height is the smallest whole number of rows plus the two insets
+for which a 1.6:1 die gives that core.
+
+.. table:: Outline from the first synthesis
+
+   ======================================== =============================
+   Item                                     Value
+   ======================================== =============================
+   cells, with one tie cell per tied pin    10,886 um2
+   scan swap (flip-flops to ``SDFH``)       about 564 um2
+   taps and endcaps                         about 163 um2
+   macros, 8 x 16.72 um x 84 um             11,236 um2
+   die                                      261.36 x 163.35 um
+   core                                     257.04 x 159.03 um (589 rows)
+   utilization                              55.9%
+   ======================================== =============================
+
+The first synthesis set these figures, and the outline is fixed with the limits
+at RTL freeze.
 
 Macro row
 ---------
@@ -678,34 +806,38 @@ The eight macros stand in one row flush with the south core edge. The
 bottom up in the LEF: ``rd_out`` (0 to 37 um), ``wd_in`` (39 to 76 um) and
 then address, write enable, chip enable and clock. The macros form four facing
 pairs with a 15 um channel between their pin edges, and neighbouring pairs abut
-back to back. The row is 4 x (2 x 16.72 + 15) = 193.8 um wide. From west to
-east the pairs are staging, then store slices 0, 1 and 2, each slice pair
-holding banks 0 and 1 of that slice.
+back to back. From west to east the pairs are staging, then store slices 0, 1
+and 2, each slice pair holding banks 0 and 1 of that slice.
 
-Every macro is mirrored so that ``rd_out`` is at the top of its pin edge, next
-to the logic above. The west macro of a pair is placed R180, with its pins
-facing east, and the east macro MX, with its pins facing west. Address, enables
-and clock then sit at the south end of the channel and write data in the
-middle.
+The west macro of a pair is placed R180, with its pins facing east, and the
+east macro MX, with its pins facing west. Both turn ``rd_out`` to the top of
+the pin edge, next to the logic above. Address, enables and clock then sit at
+the south end of the channel and write data in the middle.
 
-Each channel holds its slice's address register, write data register, bank mux
-and read register, which keeps the macro-to-register paths of edges 3 and 4
-inside the channel. Signals leave the channel upward on M5 and M7, which also
-run over the macros.
+Macro widths and the channel are rounded to whole 0.054 um sites (16.74 um and
+15.01 um), so the row is 193.97 um wide. It is centred in the core width,
+which leaves about 31.5 um of core beside each end. Each channel carries a
+placement blockage at 50% density. It keeps room for the macro pins to route
+on M4 while the slice's address and write data registers, bank mux and read
+register can still sit at the pins, which keeps the macro paths of edges 3 and
+4 short. Signals leave the channels upward on M5 and M7, which also run over
+the macros.
 
 Logic band
 ----------
 
-The band of 62.5 um above the macros and the 40.7 um beside the east end of
-the row hold the logic, from west to east:
+The logic fills the band of about 74 um above the macros and the two strips
+beside the row. No region is fixed for any unit. The pin sides and the macro
+order are chosen so that the logic falls into data-flow order from west to
+east:
 
-* Input registers, the holding register and the ingest at the west edge,
-  close to the ``tone_*`` and ``fb_*`` pins and to the staging channel.
+* Input registers and the ingest at the west edge, close to the ``tone_*`` and
+  ``fb_*`` pins and to the staging channel.
 * The decoder and the sequencer with the RU map.
 * The AXI front end and the registers below the north edge pins.
 * The four mapper lanes above the three store channels.
-* The CSD rotators, the output register and the skid at the east edge, beside
-  the ``chain_*`` pins.
+* The CSD rotators and the output register at the east edge, beside the
+  ``chain_*`` pins.
 
 Pins follow the data flow. ``tone_*`` and ``fb_*`` are on the west edge,
 ``chain_*`` on the east edge, and ``s_axi_*``, the clocks, the resets and the
@@ -722,13 +854,26 @@ macros are estimated at 1.5 mW each, 12 mW or about 19 mA for the eight, and
 they sit along the south edge. The logic's power is taken from the activity of
 the workload bench run at sign-off.
 
-* M1 and M2 rails follow the cell rows.
-* M5 and M6 straps cover the core. Over the macros the M5 straps connect to the
-  macros' own M4 rails, which forms the macro grid.
-* M8 and M9 straps cover the whole block, and the supply pins are on M9.
+.. table:: Power straps
 
-Signals route on M2 to M7. M1 is used only inside cells, and M8 and M9 carry
-power only.
+   ===== ========== ========== ========== ====================================================
+   Layer Direction  Width (um) Pitch (um) Use
+   ===== ========== ========== ========== ====================================================
+   M1    rows       0.018      0.54       rails along the cell rows
+   M2    rows       0.018      0.54       rails along the cell rows
+   M5    vertical   0.12       5.4        core straps
+   M6    horizontal 0.288      5.4        core straps
+   M7    vertical   0.544      21.6       sparse straps that only join M6 to M8
+   M8    horizontal 1.6        21.6       block grid
+   M9    vertical   1.6        21.6       block grid and supply pins, extended to the boundary
+   ===== ========== ========== ========== ====================================================
+
+Via stacks join each layer of the table to the next (M2 straight to M5). Over
+each macro, within a 1.08 um halo, a separate grid adds M5 straps at a 2.7 um
+pitch that cross the macro's own M4 rails and join the core grid on M6.
+
+Signals route on M2 to M7, beside the sparse M7 straps. M1 is used only inside
+cells, and M8 and M9 carry power only.
 
 
 Timing targets
@@ -773,8 +918,9 @@ Port budgets count from the mean clock arrival at the port registers. Every
 input and output is registered at the port, and the figure of an interface
 also applies to its ready, so ``tone_ready``, ``fb_ready`` and ``chain_ready``
 carry the figure of their stream. ``chain_ready`` is the one input that also
-drives logic directly, because it steers the output register and the skid in
-the same cycle as its port register.
+drives a register other than its port register. It clears ``chain_valid``
+directly, because ``chain_valid`` must fall at the edge at which the samples
+transfer.
 
 The asynchronous reset ports are bounded by a maximum delay to their
 synchronizers and have no hold check. Case analysis fixes ``scan_en`` and
