@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 BUILD ?= build/txbf
 NUM_CORES = 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 RTL := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null | grep -v '^sim/')
 RESULTS = $(BUILD)/results/asap7/txbf/base
@@ -170,3 +171,12 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Negative setup endpoints of a database, grouped by unit and register
+report-slack:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=report_slack \
+	  TXBF_DB=$(CURDIR)/$(or $(DB),$(BUILD)/placed.odb)
+
+# Layout picture for the README, from the latest placed or final database
+picture:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(or $(DB),$(BUILD)/placed.odb) $(or $(PNG),runs/images/placed.png)

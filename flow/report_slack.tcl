@@ -1,0 +1,31 @@
+source $::env(TXBF_ROOT)/flow/setup.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TXBF_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+unset -nocomplain ::env(TXBF_SCAN_FREE)
+read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+estimate_parasitics -placement
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+puts "negative endpoints: [llength $paths]"
+array set worst {}
+array set count {}
+array set total {}
+foreach p $paths {
+  set pin [get_full_name [$p pin]]
+  set slack [expr {[$p slack] * 1e12}]
+  set unit [lindex [split $pin /] 0]
+  if {[string match u_* $unit]} {
+    set rest [lindex [split $pin /] 1]
+    regsub -all {\[[0-9]+\]} $rest {} rest
+    regsub {\$.*$} $rest {} rest
+    set unit "$unit/$rest"
+  }
+  if {![info exists worst($unit)] || $slack < $worst($unit)} { set worst($unit) $slack }
+  incr count($unit)
+  set total($unit) [expr {[info exists total($unit)] ? $total($unit) + $slack : $slack}]
+}
+foreach unit [lsort [array names worst]] {
+  puts [format "%-50s %6d endpoints  worst %8.1f  tns %10.1f" $unit $count($unit) $worst($unit) $total($unit)]
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}

@@ -1,0 +1,61 @@
+====================
+Coelacanth-TXBF runs
+====================
+
+Every run that decided something is listed here, failed ones too, with a short
+record beside it. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+the setup uncertainty of the specification, in picoseconds. Placement figures
+use placement parasitics and ideal clocks, before any timing repair, so they are
+estimates. Every timing figure rests on the typical-only view of
+``fakeram_256x128`` and is an estimate for that reason too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS
+     - core_clk TNS
+     - axi_clk WNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area um2
+   * - :doc:`r01_trial_synthesis`
+     - a86268d
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 124,844
+     - 16,585
+   * - :doc:`r02_booth_placement`
+     - 3b1c192
+     - global placement
+     - -174
+     - -39,000 (all clocks)
+     - +56
+     - not run
+     - not run
+     - not run
+     - 86,501
+     - 10,885
+   * - :doc:`r03_no_skid_placement`
+     - e237dc4
+     - global placement
+     - -166
+     - -46,158
+     - +155
+     - not run
+     - not run
+     - not run
+     - 85,485
+     - 10,748
+
+The bench figures of each landing are in ``bench_figures.csv``, written by
+``make check-bench-figures``.
