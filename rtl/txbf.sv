@@ -111,6 +111,7 @@ module txbf #(
   logic [6:0]   ru_index;
   logic [8:0]   ru_base;
   logic [2:0]   ru_nss;
+  logic [6:0]   ru_read_index;
   logic [11:0]  ru_rdata;
   logic         host_rd;
   logic         host_wr;
@@ -190,6 +191,7 @@ module txbf #(
     .ru_index        (ru_index),
     .ru_base         (ru_base),
     .ru_nss          (ru_nss),
+    .ru_read_index   (ru_read_index),
     .ru_rdata        (ru_rdata),
     .host_rd         (host_rd),
     .host_wr         (host_wr),
@@ -295,7 +297,8 @@ module txbf #(
   logic         mapper_busy;
   logic         csd_busy;
   logic         map_load;
-  logic [8:0]   map_entry;
+  logic [8:0]   map_base;
+  logic [3:0]   map_offset;
   logic         map_ce;
   logic         read_load;
   logic         read_shift;
@@ -327,9 +330,11 @@ module txbf #(
     .ru_index       (ru_index),
     .ru_base        (ru_base),
     .ru_nss         (ru_nss),
+    .ru_read_index  (ru_read_index),
     .ru_rdata       (ru_rdata),
     .map_load       (map_load),
-    .map_entry      (map_entry),
+    .map_base       (map_base),
+    .map_offset     (map_offset),
     .map_ce         (map_ce),
     .read_load      (read_load),
     .tone_samples   (tone_samples),
@@ -343,7 +348,8 @@ module txbf #(
     .core_rst     (core_rst_t2),
     .owner        (owner),
     .map_load     (map_load),
-    .map_entry    (map_entry),
+    .map_base     (map_base),
+    .map_offset   (map_offset),
     .map_ce       (map_ce),
     .read_load    (read_load),
     .read_shift   (read_shift),

@@ -123,26 +123,31 @@ module txbf_mapper #(
 
   // LANE OPERANDS
   // Lane l takes product 4s + c = phase * L + l. The store shifts its read register after each
-  // product cycle, so the coefficient sits at index l, and only the stream follows the phase.
+  // product cycle, so the coefficient sits at index l. The sample is picked one cycle ahead, the
+  // first stream of a tone from the sequencer and the later ones from the read stage.
   logic [23:0] coefficient [L];
-  logic [23:0] sample [L];
+  logic [23:0] load_sample [L];
+  logic [23:0] next_sample [L];
 
   assign read_shift = advance & r_valid;
 
   always_comb begin
     for (int lane = 0; lane < L; lane++) begin
       coefficient[lane] = (lane < 16) ? read_data[24 * (lane % 16) +: 24] : '0;
-      sample[lane] = '0;
-      for (int slot = 0; slot < PERIOD; slot++) begin
-        if (phase == PHASE_BITS'(slot) && slot * L + lane < 16 && 3'((slot * L + lane) / 4) < r_nss)
-          sample[lane] = r_samples[24 * (((slot * L + lane) / 4) % 4) +: 24];
+      load_sample[lane] = '0;
+      if (lane < 16 && 3'(lane / 4) < tone_nss)
+        load_sample[lane] = tone_samples[24 * ((lane / 4) % 4) +: 24];
+      next_sample[lane] = '0;
+      for (int slot = 1; slot < PERIOD; slot++) begin
+        if (phase == PHASE_BITS'(slot - 1) && slot * L + lane < 16 && 3'((slot * L + lane) / 4) < r_nss)
+          next_sample[lane] = r_samples[24 * (((slot * L + lane) / 4) % 4) +: 24];
       end
     end
   end
 
   // PRODUCT STAGE
   logic                  p_valid;
-  logic                  p_first;
+  logic                  p_first [L];
   logic                  p_last;
   logic [PHASE_BITS-1:0] p_phase;
   logic [WIDTH-1:0]      p_sum_i [L];
@@ -153,8 +158,10 @@ module txbf_mapper #(
   for (genvar lane = 0; lane < L; lane++) begin : g_lane
     logic [11:0]                     vi;
     logic [11:0]                     vq;
-    logic [11:0]                     xi;
-    logic [11:0]                     xq;
+    logic [DIGITS-1:0][2:0]          xi_load;
+    logic [DIGITS-1:0][2:0]          xq_load;
+    logic [DIGITS-1:0][2:0]          xi_next;
+    logic [DIGITS-1:0][2:0]          xq_next;
     logic [DIGITS-1:0][2:0]          xi_digits;
     logic [DIGITS-1:0][2:0]          xq_digits;
     logic [DIGITS-1:0][2:0]          xq_negated;
@@ -168,18 +175,19 @@ module txbf_mapper #(
     logic [WIDTH-1:0]                held_carry_i;
     logic [WIDTH-1:0]                held_sum_q;
     logic [WIDTH-1:0]                held_carry_q;
+    logic                            held_first;
     logic                            lane_clk;
 
     assign vi = coefficient[lane][11:0];
     assign vq = coefficient[lane][23:12];
-    assign xi = sample[lane][11:0];
-    assign xq = sample[lane][23:12];
 
     // Sample digits, and those of -xQ for the I sum
-    // The sample is recoded rather than the coefficient, so that the stream select feeds the
-    // recoders and not every row.
-    assign xi_digits = booth_digits(xi);
-    assign xq_digits = booth_digits(xq);
+    // The sample is recoded rather than the coefficient, and a cycle early, so that the product
+    // stage starts from registered digits. Each lane keeps its own copy behind its own gate.
+    assign xi_load = booth_digits(load_sample[lane][11:0]);
+    assign xq_load = booth_digits(load_sample[lane][23:12]);
+    assign xi_next = booth_digits(next_sample[lane][11:0]);
+    assign xq_next = booth_digits(next_sample[lane][23:12]);
 
     always_comb begin
       for (int i = 0; i < DIGITS; i++)
@@ -202,24 +210,38 @@ module txbf_mapper #(
       .carry (carry_q)
     );
 
+    // The lane clock also runs on a tone load, for the first digits. The product registers then
+    // take a value that nothing reads, because the accumulator follows p_valid.
     txbf_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    ((advance & r_valid) | core_rst),
+      .enable    (read_load | read_shift | core_rst),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
     );
+
+    always_ff @(posedge lane_clk) begin
+      if (read_load) begin
+        xi_digits <= xi_load;
+        xq_digits <= xq_load;
+      end else begin
+        xi_digits <= xi_next;
+        xq_digits <= xq_next;
+      end
+    end
 
     always_ff @(posedge lane_clk) begin
       held_sum_i <= sum_i;
       held_carry_i <= carry_i;
       held_sum_q <= sum_q;
       held_carry_q <= carry_q;
+      held_first <= phase == '0;
     end
 
     assign p_sum_i[lane] = held_sum_i;
     assign p_carry_i[lane] = held_carry_i;
     assign p_sum_q[lane] = held_sum_q;
     assign p_carry_q[lane] = held_carry_q;
+    assign p_first[lane] = held_first;
   end
 
   always_ff @(posedge core_clk) begin
@@ -231,7 +253,6 @@ module txbf_mapper #(
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      p_first <= phase == '0;
       p_last <= phase == PHASE_BITS'(PERIOD - 1);
       p_phase <= phase;
     end
@@ -258,9 +279,11 @@ module txbf_mapper #(
     logic [WIDTH-1:0]               total_q;
     logic                           chain_clk;
 
+    // The first-product flag comes from a lane of this chain, so that no one flop drives the
+    // masks of all four chains.
     always_comb begin
-      rows_i[0] = p_first ? '0 : acc_i[chain];
-      rows_q[0] = p_first ? '0 : acc_q[chain];
+      rows_i[0] = p_first[chain % L] ? '0 : acc_i[chain];
+      rows_q[0] = p_first[chain % L] ? '0 : acc_q[chain];
       for (int lane = 0; lane < L; lane++) begin
         logic selected;
         selected = 1'b0;

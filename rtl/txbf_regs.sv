@@ -43,7 +43,8 @@ module txbf_regs #(
   output logic [6:0]   ru_index,
   output logic [8:0]   ru_base,
   output logic [2:0]   ru_nss,
-  input  logic [11:0]  ru_rdata,        // {nss, base} of row ru_index
+  output logic [6:0]   ru_read_index,
+  input  logic [11:0]  ru_rdata,        // {nss, base} of row ru_read_index
 
   output logic         host_rd,
   output logic         host_wr,
@@ -161,13 +162,20 @@ module txbf_regs #(
     end
   end
 
-  select_t    execute_select;
-  logic [6:0] execute_index;
+  select_t     execute_select;
+  logic [6:0]  execute_index;
+  logic [11:0] ru_read;
+
+  // The RU map row is read in the decode cycle, from the held request address, which keeps its
+  // 74-row multiplexer out of the read data select. A row written by the previous access has
+  // landed by then, because the next request waits for that access's acknowledge.
+  assign ru_read_index = ru_row;
 
   always_ff @(posedge core_clk) begin
     if (decode_valid) begin
       execute_select <= decode_select;
       execute_index <= decode_index;
+      ru_read <= ru_rdata;
     end
   end
 
@@ -287,7 +295,7 @@ module txbf_regs #(
       end
       SELECT_STORE_ENTRY: read_data = {23'd0, store_entry};
       SELECT_STORE_DATA: read_data = capture_word;
-      SELECT_RU_MAP: read_data = {13'd0, ru_rdata[11:9], 7'd0, ru_rdata[8:0]};
+      SELECT_RU_MAP: read_data = {13'd0, ru_read[11:9], 7'd0, ru_read[8:0]};
       default: read_data = '0;
     endcase
   end

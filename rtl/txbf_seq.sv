@@ -23,10 +23,12 @@ module txbf_seq #(
   input  logic [6:0]   ru_index,
   input  logic [8:0]   ru_base,
   input  logic [2:0]   ru_nss,
+  input  logic [6:0]   ru_read_index,
   output logic [11:0]  ru_rdata,
 
   output logic         map_load,
-  output logic [8:0]   map_entry,
+  output logic [8:0]   map_base,
+  output logic [3:0]   map_offset,
   output logic         map_ce,
   output logic         read_load,
 
@@ -115,10 +117,12 @@ module txbf_seq #(
   end
 
   // STAGE 1: RU SEARCH AND GROUP OFFSET
+  // The offset of a tone within its RU is at most 9 groups, so only its low four bits are kept.
+  // Tones below the band have no RU and read an arbitrary entry, which Nss = 0 masks.
   logic [RU_COUNT-1:0] at_or_above;
   logic [RU_COUNT-1:0] ru_hit;
   logic [8:0]          start_group;
-  logic [8:0]          group_offset;
+  logic [3:0]          group_offset;
   logic                unused;
 
   always_comb begin
@@ -132,13 +136,13 @@ module txbf_seq #(
       start_group = start_group | ({9{ru_hit[ru]}} & 9'(report_group(int'($signed(START[11 * ru +: 11])))));
   end
 
-  assign group_offset = 9'(report_group(int'($signed(in_index)))) - start_group;
+  assign group_offset = 4'(report_group(int'($signed(in_index)))) - start_group[3:0];
   assign unused = ($signed(in_index) < -11'sd1012) | ($signed(in_index) > 11'sd1012)
                 | (($signed(in_index) > -11'sd12) & ($signed(in_index) < 11'sd12));
 
   logic                s1_valid;
   logic [RU_COUNT-1:0] s1_ru;
-  logic [8:0]          s1_offset;
+  logic [3:0]          s1_offset;
   logic                s1_unused;
   logic [10:0]         s1_index;
   logic [95:0]         s1_samples;
@@ -159,7 +163,8 @@ module txbf_seq #(
     s1_samples <= in_samples;
   end
 
-  // STAGE 2: RU MAP ROW AND STORE ENTRY
+  // STAGE 2: RU MAP ROW
+  // Base and offset go to the store apart, which adds them on the way to the macros.
   logic [8:0] base_table [RU_COUNT];
   logic [2:0] nss_table [RU_COUNT];
   logic [8:0] ru_base_read;
@@ -188,12 +193,13 @@ module txbf_seq #(
     end
     ru_rdata = '0;
     for (int ru = 0; ru < RU_COUNT; ru++) begin
-      if (ru_index == 7'(ru))
+      if (ru_read_index == 7'(ru))
         ru_rdata = {nss_table[ru], base_table[ru]};
     end
   end
 
-  assign map_entry = ru_base_read + s1_offset;
+  assign map_base = ru_base_read;
+  assign map_offset = s1_offset;
   assign map_load = advance & s1_valid;
 
   logic        s2_valid;

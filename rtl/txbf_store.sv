@@ -8,7 +8,8 @@ module txbf_store #(
   input  logic [1:0]   owner,
 
   input  logic         map_load,
-  input  logic [8:0]   map_entry,
+  input  logic [8:0]   map_base,
+  input  logic [3:0]   map_offset,
   input  logic         map_ce,
   input  logic         read_load,
   input  logic         read_shift,
@@ -36,7 +37,8 @@ module txbf_store #(
   logic       host_take;
   logic       write_take;
   logic       address_load;
-  logic [8:0] address_next;
+  logic [8:0] base_next;
+  logic [3:0] offset_next;
   logic       access;
   logic       write;
   logic       host_reading;
@@ -49,12 +51,15 @@ module txbf_store #(
   assign address_load = mapper_take | decoder_take | host_take;
 
   always_comb begin
-    if (owner == MAPPER)
-      address_next = map_entry;
-    else if (owner == DECODER)
-      address_next = dec_entry;
-    else
-      address_next = host_entry;
+    offset_next = '0;
+    if (owner == MAPPER) begin
+      base_next = map_base;
+      offset_next = map_offset;
+    end else if (owner == DECODER) begin
+      base_next = dec_entry;
+    end else begin
+      base_next = host_entry;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -82,7 +87,9 @@ module txbf_store #(
   logic [127:0] bank1_data [3];
 
   for (genvar slice = 0; slice < 3; slice++) begin : g_channel
-    logic [8:0]   held_address;
+    logic [8:0]   held_base;
+    logic [3:0]   held_offset;
+    logic [8:0]   entry;
     logic [127:0] held_write_data;
     logic [127:0] selected;
     logic [127:0] host_word;
@@ -98,8 +105,13 @@ module txbf_store #(
     );
 
     always_ff @(posedge address_clk) begin
-      held_address <= address_next;
+      held_base <= base_next;
+      held_offset <= offset_next;
     end
+
+    // The entry add runs between the channel register and the macro pins, where the stage is
+    // short. It keeps the add out of the RU map stage.
+    assign entry = held_base + 9'(held_offset);
 
     txbf_clock_gate u_write_gate (
       .clk       (core_clk),
@@ -112,13 +124,13 @@ module txbf_store #(
       held_write_data <= (owner == DECODER) ? dec_wdata[128 * slice +: 128] : host_wdata[128 * slice +: 128];
     end
 
-    assign address[slice] = held_address;
+    assign address[slice] = entry;
     assign write_data[slice] = held_write_data;
 
     // The mapper's chip enable comes from its own stage valids, the others' from the access flop
     assign ce[slice] = (map_ce & (owner == MAPPER)) | access;
 
-    assign selected = held_address[8] ? bank1_data[slice] : bank0_data[slice];
+    assign selected = entry[8] ? bank1_data[slice] : bank0_data[slice];
 
     txbf_clock_gate u_host_gate (
       .clk       (core_clk),
