@@ -108,7 +108,7 @@ signoff: final
 
 # CHECKS
 signoff-fn:
-	signoff run signoff/txbf.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/signoff_fn
+	signoff run signoff/txbf.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/ci/signoff_fn
 
 bench-every-l:
 	@if [ -x tests/run_every_l.sh ]; then tests/run_every_l.sh; \

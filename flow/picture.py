@@ -10,11 +10,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--work", default="build/picture")
 args = parser.parse_args()
 
 # DEF FROM THE DATABASE
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-work = os.path.dirname(os.path.abspath(args.png))
+work = os.path.abspath(args.work)
+os.makedirs(work, exist_ok=True)
 def_file = os.path.join(work, "picture.def")
 script = os.path.join(work, "picture_def.tcl")
 with open(script, "w") as handle:

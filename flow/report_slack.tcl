@@ -4,10 +4,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TXBF_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset -nocomplain ::env(TXBF_SCAN_FREE)
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+set mode [expr {[info exists ::env(TXBF_MODE)] ? $::env(TXBF_MODE) : "func"}]
+read_sdc $::env(TXBF_ROOT)/constraints/txbf_$mode.sdc
 estimate_parasitics -placement
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-puts "negative endpoints: [llength $paths]"
+puts "$mode negative endpoints: [llength $paths]"
+foreach group {core_clk axi_clk} {
+  set worst_path [find_timing_paths -path_delay max -group_path_count 1 -path_group $group]
+  if {[llength $worst_path]} {
+    puts [format "%s %s worst setup slack %.1f" $mode $group [expr {[$worst_path slack] * 1e12}]]
+  }
+}
 array set worst {}
 array set count {}
 array set total {}

@@ -410,19 +410,25 @@ module txbf_regs #(
   end
 
   // STORE WINDOW CONTROL
+  logic commit;
+
+  assign commit = write_done & (execute_select == SELECT_STORE_DATA) & (store_word == 4'd11);
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       host_wr <= 1'b0;
       host_rd <= 1'b0;
     end else begin
-      host_wr <= write_done & (execute_select == SELECT_STORE_DATA) & (store_word == 4'd11);
+      host_wr <= commit;
       host_rd <= start_read;
     end
   end
 
   // The entry advances in the cycle after the commit, while host_entry still addresses it.
+  // An AXI reset that meets a commit clears the window one edge later, so the store takes the
+  // whole new word at the entry it was written for.
   always_ff @(posedge core_clk) begin
-    if (reset | axi_reset) begin
+    if (reset | (axi_reset & ~commit)) begin
       store_entry <= '0;
     end else if (write_done & (execute_select == SELECT_STORE_ENTRY)) begin
       store_entry <= req_wdata[8:0];
@@ -432,7 +438,7 @@ module txbf_regs #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (reset | axi_reset | owner_switch) begin
+    if (reset | (axi_reset & ~commit) | owner_switch) begin
       write_capture <= '0;
     end else if (write_done & (execute_select == SELECT_STORE_DATA)) begin
       for (int word = 0; word <= 10; word++) begin

@@ -23,7 +23,7 @@ estimates. Every timing figure rests on the typical-only view of
      - DRC
      - Cells
      - Cell area um2
-   * - :doc:`r01_trial_synthesis`
+   * - `r01_trial_synthesis <r01_trial_synthesis.rst>`__
      - a86268d
      - synthesis
      - n/a
@@ -34,7 +34,7 @@ estimates. Every timing figure rests on the typical-only view of
      - n/a
      - 124,844
      - 16,585
-   * - :doc:`r02_booth_placement`
+   * - `r02_booth_placement <r02_booth_placement.rst>`__
      - 3b1c192
      - global placement
      - -174
@@ -45,7 +45,7 @@ estimates. Every timing figure rests on the typical-only view of
      - not run
      - 86,501
      - 10,885
-   * - :doc:`r03_no_skid_placement`
+   * - `r03_no_skid_placement <r03_no_skid_placement.rst>`__
      - e237dc4
      - global placement
      - -166
@@ -56,6 +56,17 @@ estimates. Every timing figure rests on the typical-only view of
      - not run
      - 85,485
      - 10,748
+   * - `r04_stage_fixes_placement <r04_stage_fixes_placement.rst>`__
+     - 5e97a84
+     - placement repair (3_4)
+     - +19 (-145 before repair)
+     - 0 (-1,613 before repair)
+     - +113
+     - not run
+     - not run
+     - not run
+     - 82,802
+     - 10,577
 
 The bench figures of each landing are in ``bench_figures.csv``, written by
 ``make check-bench-figures``.

@@ -1,6 +1,6 @@
-==================================
+===================================
 r01 First synthesis of the full RTL
-==================================
+===================================
 
 The first synthesis of every unit at full size, with the flow's settings of the
 time: ORFS synthesis with ``-noabc``, no adder map, hierarchical, LVT and RVT

@@ -1,6 +1,6 @@
-==================================================
+===========================================
 r03 Global placement on the resized outline
-==================================================
+===========================================
 
 Commit e237dc4 (no output skid, 85,485 cells) through global placement at 4
 threads: synthesis 6 min, floorplan 2.6 min, placement 10.8 min. The floorplan
