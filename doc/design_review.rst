@@ -92,7 +92,7 @@ not claim that any of them has passed.
    * - R14
      - The CSD final add, rounding, saturation and skid select at edge 12 came to about 960 ps at SS with LVT cells, against 941 ps.
      - serious
-     - Rounding by a compound adder, the stage budgeted in the specification, SLVT cells allowed there (about 1,500 cells, well inside the 25% cap), and a reserve edge from removing the channel address register. Without the skid select the stage is estimated at 763 ps with LVT cells.
+     - Rounding by a compound adder, the stage budgeted in the specification, SLVT cells allowed there (about 1,500 cells, well inside the 25% cap), and a reserve edge from removing the channel address register. The stage's current estimate, and why removing the channel registers no longer frees an edge, are in the stage budget of the specification (see T7).
      - placed timing at SS with scan, clock gates, OCV and uncertainty, slack of this path in runs/
    * - R15
      - A 26-tone RU spans group offsets 0 to 6, so 74 separately steered RUs needed 518 entries against 512.
@@ -129,6 +129,72 @@ not claim that any of them has passed.
      - serious
      - The pipeline advances when the registered ready is high or the output register is empty.
      - ``+test=stalls`` (IFFT that waits for ``chain_valid``)
+
+Review of the changed plan
+==========================
+
+A further review covered the later changes to the plan: the removal of the
+output skid, the report-grid entry rule, ``fb_first``, the decoder busy
+window, the AXI reset rules and the stage budget. This review read only the
+requirements, the specification and the interface, and worked cases by hand
+and with small scripts. It gave T1 to T9. As in the first table, the last
+column names what must cover each finding and does not claim that it has
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - An ``OWNER_CTRL`` write whose effect lands on the edge at which the decoder starts a held report could switch the owner away from DECODER while the decoder becomes busy, so a report could be half applied.
+     - serious
+     - A change takes effect no earlier than the edge after the write that requests it, so at that edge the decoder is already busy and the change waits for the report's last entry write.
+     - owner run, sweep of the write around the decoder start
+   * - T2
+     - With pacing counted in raw cycles, a tone held in the input register by a stall could enter stage 1 one advancing edge behind the previous tone, which breaks the two-edge spacing at the output register.
+     - minor
+     - Pacing counts advancing edges, so a tone enters stage 1 at least ``ceil(16/L)`` advancing edges after the previous one. The RTL already did this.
+     - ``+test=stalls`` (drop right after a tone enters)
+   * - T3
+     - The plan said that the next sample may load at the edge at which a refused sample leaves. At that edge ``ready_q`` still holds the refusal and ``chain_valid`` is high, so the edge does not advance.
+     - minor
+     - Corrected. The edge does not advance, and ``chain_valid`` is low for at least one cycle after a refused sample leaves.
+     - ``+test=stalls``
+   * - T4
+     - With the staging handed over at the last beat, the decoder's first read could meet the ingest's last record write on one macro for reports of 256 groups or fewer.
+     - minor
+     - The handover comes after the ingest's last record write, and ``FB_STATUS`` states when the report shows as held and when decoding can start. The RTL already did this.
+     - ``+test=codebooks``, ``+test=report_load``
+   * - T5
+     - The outcome of a beat that breaks two rules at once (``fb_first`` inside a report on a beat that also breaks the length rule, or a failing header inside a report) and of a beat without ``fb_first`` outside a report was not stated.
+     - minor
+     - Code 7 wins over a length error and is counted once. The beat is then judged as a header, and its own failure is a second drop whose code is shown last. A beat without ``fb_first`` outside a report is discarded with no code and no count.
+     - ``+test=bad_reports``
+   * - T6
+     - An AXI reset alone during the hand-over of an access could leave a stale response on the core side, or commit a window capture that the reset had just cleared.
+     - minor
+     - The core side's response state and the commit follow the AXI reset tap.
+     - ``+test=axi_reset``, sweep of the reset around the hand-over
+   * - T7
+     - The edge 12 budget left out the load-enable select that holds the output register under a stall.
+     - minor
+     - Budget row corrected. The stage is estimated at 814 ps with LVT cells and may use SLVT cells.
+     - placed timing of the ``chain_data`` endpoints, runs/
+   * - T8
+     - The stall budget ignored that the clock gates see the clock earlier than the registers below them, by the gate and its subtree.
+     - minor
+     - Budget row corrected by one ``ICGx1`` and two buffer levels.
+     - clock tree run
+   * - T9
+     - The text on AXI during a core reset said that no AW, W or AR is accepted while any core tap is asserted, against the reset table, in which a transfer can still complete at ``R + 1`` or ``R + 2``.
+     - minor
+     - Corrected. A transfer can complete at the first ``axi_clk`` edge after ``R``, and that access waits and is served after the reset.
+     - ``+test=core_reset``
 
 Store capacity limitation
 =========================

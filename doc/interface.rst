@@ -116,6 +116,11 @@ the samples transfer. The only exception is a core reset. ``chain_ready`` may
 follow any pattern, including one-cycle pulses, and may wait for
 ``chain_valid`` before rising. No sample is lost, repeated or reordered.
 
+Samples that were refused at an edge (``chain_valid`` high, ``chain_ready``
+low) transfer at the first later edge with ``chain_ready`` high, and no new
+samples take their place at that edge. ``chain_valid`` is then low for at
+least one cycle. The specification gives the reason in section Stall.
+
 Feedback stream
 ---------------
 
@@ -193,9 +198,18 @@ increments. When several header fields fail, the lowest code is reported.
    ==== ========================================== ========================================================
 
 A header beat that has ``fb_last`` as well is a short report (code 5) if its
-fields pass. After a core reset the ingest discards every beat up to the first
-one with ``fb_first`` high. Beats discarded this way are not a report and are
-not counted.
+fields pass.
+
+A beat with ``fb_first`` inside a report always ends that report with code 7,
+even where it also breaks the length rule, and that drop is counted once. The
+beat is then checked as a header. If it fails, that is a second drop with its
+own code, which is counted too and is the code that ``FB_STATUS`` shows,
+because it is written one cycle after code 7.
+
+A beat without ``fb_first`` outside a report is discarded with no code, no
+event and no count. This covers the beats after a drop, the beats after a core
+reset up to the first one with ``fb_first`` high, and stray beats between
+reports.
 
 
 Registers
@@ -235,9 +249,11 @@ value. A change is pending while it differs from the current owner, and
 is idle, as the specification describes in section Memory ownership. A write of
 3 is refused with SLVERR and changes nothing. A new request while a change is
 pending replaces it. Writing the current owner while a change is pending
-cancels the change, and is a no-op when none is pending. A write that arrives
-in the cycle in which the pending change would take effect is taken first, so
-the change never completes under the request that the write replaces.
+cancels the change, and is a no-op when none is pending. A change takes effect
+no earlier than the edge after the one at which the core performs the write
+that requests it. A write that arrives in the cycle in which a pending change
+would take effect is taken first, so the change never completes under the
+request that the write replaces.
 
 ``OWNER_STATUS`` [8] is high when no tone is left in the input register, the
 pipeline or the output register. [9] (decoder busy) rises at the edge at
@@ -254,10 +270,17 @@ Feedback status
    Bit High while
    === ===============================================================================================
    [0] the ingest is between a header and the report's last beat
-   [1] a checked report is held in staging, from its last beat until its last group is written
+   [1] a checked report is held in staging, from the edge after its last beat transfers until the store takes its last entry write
    [2] the decoder works on the held report
    [3] the held report waits because the owner is not DECODER or a change away from DECODER is pending
    === ===============================================================================================
+
+The ingest may still be writing the report's last records to staging for a
+few cycles after [1] rises. The decoder takes the report only after the last
+record write, so [2] and [3] rise at the earliest at the edge after that
+write, and until then [1] can be high with [2] and [3] low. Decoding starts at
+that edge if DECODER owns the store with no change pending, and otherwise [3]
+rises.
 
 ``FB_STATUS`` [6:4] keeps the code of the last dropped report until the next
 drop. [31:16] holds the tag of the last header taken, and it is updated by
@@ -345,7 +368,9 @@ Owner change with traffic in flight
   sees a half-applied report.
 * A change to DECODER while a report is held starts the decoder at once. A
   change away from DECODER requested before the decoder starts a held report
-  keeps the report held.
+  keeps the report held. A change away from DECODER whose write is performed
+  at the edge at which the decoder starts a held report waits for that
+  report's last entry write.
 * A change away from HOST takes effect at once and discards the write capture.
 
 AXI read and write together
@@ -369,9 +394,10 @@ commit leaves the entry either wholly old or wholly new.
 Staging between ingest and decoder
 ----------------------------------
 
-The ingest owns the staging pair from a report's header to its last beat, and
-the decoder from then to the report's last entry write. They never touch it
-at the same time. The next report waits at the port with ``fb_ready`` low.
+The ingest owns the staging pair from a report's header to its last record
+write, which can come a few cycles after the last beat, and the decoder from
+then to the report's last entry write. They never touch it at the same time.
+The next report waits at the port with ``fb_ready`` low.
 
 Report while the decoder waits for ownership
 --------------------------------------------
@@ -453,10 +479,12 @@ Reset mid-transfer, by port
 * AXI on a core reset. An access that the core has performed by edge ``R``
   gets its own response. An access that was handed over to the core but not
   performed by then is answered with SLVERR and read data 0, and has had no
-  effect. An access that the front end has captured but not yet handed over
-  waits through the reset, is handed over after it and is served normally. A
-  response already given is delivered as it is. No AW, W or AR is accepted
-  until the core is out of reset.
+  effect. AW, W or AR can still transfer at the first ``axi_clk`` edge after
+  ``R`` (``R + 1`` or ``R + 2``). An access that the front end has captured
+  but not yet handed over, including one taken at that edge, waits through the
+  reset, is handed over after it and is served normally. A response already
+  given is delivered as it is. After that edge no AW, W or AR is accepted
+  until the readies rise again after the reset (see the table above).
 * AXI on an AXI reset. An access already handed to the core completes there
   and gets no response. Accesses captured but not handed over are dropped.
   The store window is cleared, and the core streams carry on undisturbed.

@@ -44,7 +44,7 @@ into the store. The AXI front end sits below the north edge.
      - AXI4-Lite slave, one access in flight toward the core
    * - ``txbf_regs``
      - core_clk
-     - control and status registers, store owner, CSD shifts, store window, RU map access
+     - control and status registers, store owner, CSD shifts, store window, RU map access with its own read register
    * - ``txbf_ingest``
      - core_clk
      - header and length checks, angle unpacking into one 128-bit staging record per group
@@ -53,13 +53,13 @@ into the store. The AXI front end sits below the north edge.
      - rebuilds V for each group from its angles and writes one store entry per group
    * - ``txbf_seq``
      - core_clk
-     - tone pacing, RU search over 74 start tones, RU map flops, store address, CSD phase
+     - tone pacing, RU search over 74 start tones, RU map flops, RU base and group offset to the store, CSD phase
    * - ``txbf_store``
      - core_clk
-     - six macros as 2 banks x 3 slices, owner mux, bank mux, read register, host capture
+     - six macros as 2 banks x 3 slices, owner mux, entry add in each channel, bank mux, read register, host capture
    * - ``txbf_mapper``
      - core_clk
-     - ``L`` complex multiply-accumulate lanes, rounding and saturation to 14 bits
+     - ``L`` complex multiply-accumulate lanes with registered Booth digits, rounding and saturation to 14 bits
    * - ``txbf_csd``
      - core_clk
      - four phase rotators driven from a quarter-wave sine table, the output register and the advance signal
@@ -162,13 +162,16 @@ the next complete report is decoded. A decoder that was writing a report stops
 at once, so the store may hold a mix of the new report's first groups and
 older entries.
 
-The AXI front end is not reset, and it accepts no new AW, W or AR while any
-core tap is asserted. An access that was handed over to the core but not
-performed by the edge at which the first core tap asserts gets SLVERR with
-read data 0, and has had no effect, because the core performs nothing after
-that edge. An access performed by then gets its own response. An access that
-the front end has captured but not yet handed over waits, and is served after
-the core leaves reset.
+The AXI front end is not reset. Its readies are registers on ``axi_clk``, so
+they fall at the first ``axi_clk`` edge after the first core tap asserts, and
+AW, W or AR can still transfer at that edge. They stay low until the core has
+left reset. An access that was handed over to the core but not performed by
+the edge at which the first core tap asserts gets SLVERR with read data 0, and
+has had no effect, because the core performs nothing after that edge. An
+access performed by then gets its own response. An access that the front end
+has captured but not yet handed over, including one taken at that last
+``axi_clk`` edge, waits through the reset and is served after it. The edges
+are given in the interface document, section Resets.
 
 AXI reset alone
 ---------------
@@ -241,7 +244,9 @@ a 3-bit stream count ``Nss(r)`` from 0 to 4. Tone ``k`` in RU ``r`` reads entry
 
    e = (B(r) + G(k) - G(S(r))) \ \mathrm{mod}\ 512
 
-with no clamp. A full-band SU report decoded at base 0 is used by setting
+with no clamp. For every used tone the group offset ``G(k) - G(S(r))`` is at
+most 8, so the sequencer carries it in 4 bits and the store adds it to the
+base. A full-band SU report decoded at base 0 is used by setting
 ``B(r) = G(S(r))`` in every row. An RU that is steered by its own precoder
 gets its own base, and its entries hold the groups that its tones touch.
 
@@ -297,15 +302,24 @@ the sums stay exact, the result does not depend on ``L``.
 
 Each lane is a pair of radix-4 Booth multiplier trees, one for the I sum and
 one for the Q sum. The 12-bit stream sample is recoded into six Booth digits
-and the coefficient is the multiplicand, so the stream select drives only the
-recoders. Each tree adds the six rows of one product, the six rows of the
-other and one constant row (13 rows) into carry-save form. A row is formed in
+and the coefficient is the multiplicand. Each lane recodes the sample of its
+next product one cycle ahead and registers the digits behind its own clock
+gate, so the product stage starts from registered digits and the stream select
+sits in the cycle before it. The digits of a tone's first stream are taken
+from the sequencer at the edge at which the read register loads, and those of
+the later streams from the mapper's own copy of the samples.
+
+Each tree adds the six rows of one product, the six rows of the other and one
+constant row (13 rows) into carry-save form. A row is formed in
 ones' complement with an inverted sign bit, its negate bit sits in a free
 position of the row above, and the constant row takes out all the sign
 offsets. The read register shifts down by ``L`` coefficients after every
 product cycle, so each lane finds its coefficient at a fixed position and
 needs no multiplexer. The accumulator of each chain adds the carry-save pairs
-of its lanes to the running sum and keeps the sum as one 27-bit word.
+of its lanes to the running sum and keeps the sum as one 27-bit word. Each lane
+also registers its own first-product flag behind its clock gate, and chain
+``c`` clears its feedback with the flag of lane ``c mod L``, so no single flop
+drives the masks of all four chains.
 
 
 CSD arithmetic
@@ -505,7 +519,9 @@ Store owner
 The owner is MAPPER (0), DECODER (1) or HOST (2) and resets to MAPPER.
 Firmware requests a new owner in ``OWNER_CTRL``. A change is pending while the
 requested owner differs from the current one, and it takes effect at the first
-edge at which the current owner is idle.
+edge at which the current owner is idle, but no earlier than the edge after
+the one at which the write is performed. The owner therefore never switches at
+the edge at which the decoder starts a held report.
 
 * Leaving MAPPER. ``tone_ready`` drops at once, that is from the next edge. The
   change then waits for an edge with ``tone_ready`` low and no transfer, and
@@ -532,9 +548,14 @@ Staging
 -------
 
 The staging pair belongs to the ingest from a report's header until its last
-beat, and then to the decoder until the report's last group is written.
-``fb_ready`` stays low from the last beat until then, so a second report waits
-at the port. A report that is dropped hands nothing to the decoder.
+record write, and then to the decoder until the report's last group is
+written. The ingest offers the report to the decoder only once that write is
+done, so the decoder's first read never meets the ingest's last write. The
+decoder can therefore start at the earliest at the edge after the last record
+write. ``fb_ready`` stays low from the last beat until the last group is
+written, so a second report waits at the port. A report that is dropped hands
+nothing to the decoder. What ``FB_STATUS`` shows meanwhile is given in the
+interface document, section Feedback status.
 
 Read path hazards
 -----------------
@@ -572,15 +593,15 @@ budgets, and there is no spare edge.
    * - 1
      - one-hot RU from the 74 start-tone compares, and the group offset ``G(k) - G(S(r))``
    * - 2
-     - RU map row (one-hot AND-OR), entry address in the address register of each macro channel
+     - RU map row (one-hot AND-OR), its base and the 4-bit group offset in the base and offset registers of each store channel
    * - 3
-     - macros take the address
+     - macros take the entry, base plus offset, added between the channel registers and the macro pins
    * - 4
-     - bank mux into the read register at the top of each channel
+     - bank mux (by bit 8 of the entry) into the read register at the top of each channel, and the Booth digits of stream 0 into the digit registers of the lanes
    * - 5
-     - lane products of stream 0 in carry-save form
+     - lane products of stream 0 in carry-save form from the registered digits, with the digits of stream 1 alongside
    * - 6 to 9
-     - accumulated sums of streams 0 to 3, with the products of the next stream alongside
+     - accumulated sums of streams 0 to 3, with the products and digits of the next streams alongside
    * - 9
      - CSD phase products ``k n_c`` of the four chains
    * - 10
@@ -605,6 +626,11 @@ and the model support it but the trial synthesis cannot choose it.
 The sustained rate is one tone every ``ceil(16/L)`` cycles with ``tone_valid``
 and ``chain_ready`` held high. At ``L`` = 4 this is 265.7 Mtones/s at 941 ps,
 against 151 Mtones/s for a 160 MHz HE PPDU.
+
+The sequencer paces tones by advancing edges, not by cycles. A tone enters
+stage 1 at an advancing edge at least ``ceil(16/L)`` advancing edges after the
+previous tone entered, so a stall never brings two tones closer than one tone
+slot. The stall argument below rests on this spacing.
 
 Stage budget
 ------------
@@ -634,6 +660,7 @@ typical-only Liberty with the 10% typical-view derate and 5% OCV added.
    ``SDFHx1`` clock to QN                  78       62
    ``SDFHx1`` setup                        25       20
    ``ICGx1`` enable setup                  52       42
+   ``ICGx1`` clock to ``GCLK``             75       62
    ``fakeram_256x128`` clock to ``rd_out`` 252      n/a
    ``fakeram_256x128`` setup               55       n/a
    ======================================= ======== =========
@@ -649,34 +676,82 @@ and are replaced by the placed timing in runs/.
    ====== ========== ========= ========== =========== =========== =================================================================
    Edge   Logic (ps) Wire (ps) Total (ps) Budget (ps) Margin (ps) Worst path
    ====== ========== ========= ========== =========== =========== =================================================================
-   1      688        30        754        810         56          index fan-out, 74 compares, start-group AND-OR, 9-bit subtract
-   2      575        90        698        810         112         one-hot select of 74 rows, 9-bit add, fan-out to three channels
-   3      52         25        81         780         699         address register to macro pins
+   1      584        30        645        810         165         index fan-out, 74 compares, start-group AND-OR, 4-bit subtract
+   2      339        90        450        810         360         one-hot select of 74 rows, owner mux, fan-out to three channels
+   3      288        25        329        780         451         channel registers, 9-bit add of base and offset, macro pins
    4      48         12        63         636         573         macro output, bank mux, read register
-   5      771        90        904        810         -94         stream select, Booth recode and row select, five FA levels
-   6 to 9 526        10        563        810         247         first-product select, one FA level, 27-bit prefix add
+   4      388        12        420        810         390         channel registers, entry bit 8 from the add, select fan-out, bank mux
+   4 to 7 375        90        488        810         322         phase decode and fan-out, stream select, Booth recode, load select
+   5 to 8 635        90        761        810         49          coefficient fan-out, Booth row select from registered digits, five FA levels
+   6 to 9 526        10        563        810         247         first-product flag of the lane, one FA level, 27-bit prefix add
    9      725        30        793        810         17          index fan-out, Booth select, three FA levels, 11-bit prefix add
    10     542        90        664        810         146         sticky and round decision, 17-bit increment, saturation
    10     493        30        549        810         261         CSD table look-up (nine levels), Booth recode
    11     694        10        739        810         71          sample fan-out, Booth row select, six FA levels
-   12     715        12        763        810         47          28-bit compound add, round select, saturation
-   stall  347        180       553        783         230         ``ready_q`` to every stage clock-gate enable
+   12     763        12        814        810         -4          28-bit compound add, round select, saturation, output register load enable
+   stall  347        180       553        595         42          ``ready_q`` to every stage clock-gate enable
    port   87         20        112        465         353         ``chain_ready`` pin to the ``chain_valid`` register
    ====== ========== ========= ========== =========== =========== =================================================================
 
-Edge 5 is the tightest stage and does not fit with LVT cells alone, because
-the lane reduces all 13 Booth rows to carry-save form in one cycle. Its logic
-may use SLVT cells, which bring it to about 750 ps and a margin of about 60 ps.
-The whole mapper is 16,751 cells, inside the 25% SLVT cap of about 21,600
-cells. The CSD phase product at edge 9 is next, at about 17 ps, then edge 12 at
-about 47 ps. If placement needs a further stage, the channel address register
-is removed and the macros take the address from the RU map logic at edge 2,
-which frees one edge without changing the latency.
+The rows for edges 4 to 7 and 5 to 8 are the lanes' digit and product
+registers, which load at every product cycle of a tone. The group offset at
+edge 1 is a 4-bit subtract. The entry add at edge 3 is a 4-bit add into a
+9-bit base, about 240 ps of prefix logic. Bit 8 of the same sum selects the
+bank at edge 4, which makes the bank select, and not the macro output, the
+longer path into the read register.
+
+On these estimates edge 12 is the tightest stage. The output register holds
+its sample under a stall through its load enable, and that 2:1 select after
+the compound adder brings the stage to about 814 ps with LVT cells. Its logic
+may use SLVT cells (about 1,500 cells), which bring it to about 690 ps. Edge 9
+is next at about 17 ps, then the stall at about 42 ps and the lane products at
+about 49 ps. The product stage starts from registered digits and needs no SLVT
+cells on these estimates. The SLVT cap of 25% is about 20,700 cells of the
+82,802 synthesized.
+
+Removing the channel registers no longer frees a spare edge. With the entry
+add behind them, it would put the RU map select, the add and the wire to the
+macros in one stage of about 780 ps against the 780 ps budget of a stage that
+ends at a macro, so it would need SLVT cells in that path.
 
 The ``chain_ready`` row counts from the mean clock arrival, with 423 ps taken
 outside, so its budget is 941 - 423 - 28 - 25 = 465 ps for its two loads.
+
 The stall row ends at the ``ICGx1`` enable, so its budget uses the gate's
-setup.
+setup. The clock tree is balanced at the registers, so the gate's clock pin
+sees the clock earlier than the registers below it, by the gate itself and its
+subtree. We estimate that as one ``ICGx1`` and two ``BUFx4`` levels, 179 ps or
+188 ps with OCV, and take it off the budget, which leaves
+941 - 28 - 78 - 52 - 188 = 595 ps. The clock tree run reports the actual
+insertion delay of the gated subtrees.
+
+Placed slack
+------------
+
+A global placement of the current RTL, with placement parasitics and ideal
+clocks and before any timing repair, gave the slacks below at SS with 5% OCV.
+They are estimates, and every path that touches a macro rests on its
+typical-only view as well.
+
+.. table:: Placed slack by stage (estimates)
+
+   ======================================= ====== ==========
+   Endpoint group                          Edge   Slack (ps)
+   ======================================= ====== ==========
+   store channel base and offset registers 2      +248
+   lane digit registers                    4 to 7 +105
+   lane product registers                  5 to 8 +101
+   chain accumulators                      6 to 9 +128
+   output register (``chain_data``)        12     -145
+   register block read data                n/a    +162
+   register block RU map read register     n/a    +28
+   ======================================= ====== ==========
+
+The output register misses because its worst path starts at a rotator
+carry-save register whose output net is not yet buffered (about 760 ps of
+slew), which timing repair is expected to fix. The register block rows are
+paths from the ``axi_clk`` request registers into ``core_clk`` registers of one
+core cycle.
 
 Stall
 -----
@@ -694,9 +769,10 @@ its port register, the raw ``chain_ready`` drives only the ``chain_valid``
 register, and no skid is needed behind the output register. The argument is as
 follows.
 
-* A tone takes ``ceil(16/L)`` product cycles, at least two for every ``L``
-  from 3 to 8, and every stage moves only on an advancing edge. Samples
-  therefore reach the output register at least two advancing edges apart.
+* Tones enter stage 1 at least ``ceil(16/L)`` advancing edges apart, at least
+  two for every ``L`` from 3 to 8, and every stage moves only on an advancing
+  edge. Samples therefore reach the output register at least two advancing
+  edges apart.
 * Take an edge at which the output register holds a sample and
   ``chain_ready`` is low. If ``ready_q`` is low, the output register is full
   and the edge does not advance.
@@ -706,7 +782,10 @@ follows.
   behind it and cannot load now.
 
 A refused sample is therefore never overwritten. It leaves at the first edge
-with ``chain_ready`` high, and the next sample may load at that same edge.
+with ``chain_ready`` high. That edge does not advance, because ``ready_q``
+still holds the low ``chain_ready`` of the refusal while ``chain_valid`` is
+high. The next sample can load at the following edge at the earliest, so
+``chain_valid`` is low for at least one cycle after a refused sample leaves.
 
 At the input the port register holds a tone that a stall or the pacing keeps
 out of stage 1, and ``tone_ready`` is low while it is full. No sample is lost,
@@ -744,23 +823,25 @@ Cell count
 ----------
 
 The first full synthesis of the design, at the flow settings with LVT and RVT
-cells, gave 86,501 cells in 10,885 um2, against the 50,000 cells planned.
+cells, gave 86,501 cells in 10,885 um2, against the 50,000 cells planned, and
+set the outline below. The current RTL, with the stages of section Pipeline
+and latency, synthesizes to 82,802 cells in 10,577 um2.
 
-.. table:: Cells by unit after synthesis
+.. table:: Cells by unit after synthesis of the current RTL
 
    ================= ======
    Unit              Cells
    ================= ======
-   ``txbf_decoder``  25,442
-   ``txbf_csd``      23,207
-   ``txbf_mapper``   16,751
-   ``txbf_seq``      7,081
-   ``txbf_store``    4,932
-   ``txbf_ingest``   4,839
-   ``txbf_regs``     3,598
+   ``txbf_decoder``  25,343
+   ``txbf_csd``      22,325
+   ``txbf_mapper``   13,062
+   ``txbf_seq``      6,882
+   ``txbf_store``    5,806
+   ``txbf_ingest``   5,037
+   ``txbf_regs``     3,696
    ``txbf_axi``      593
    other             58
-   total             86,501
+   total             82,802
    ================= ======
 
 The other cells are the clock gates, the reset synchronizers and the few
@@ -818,10 +899,10 @@ Macro widths and the channel are rounded to whole 0.054 um sites (16.74 um and
 15.01 um), so the row is 193.97 um wide. It is centred in the core width,
 which leaves about 31.5 um of core beside each end. Each channel carries a
 placement blockage at 50% density. It keeps room for the macro pins to route
-on M4 while the slice's address and write data registers, bank mux and read
-register can still sit at the pins, which keeps the macro paths of edges 3 and
-4 short. Signals leave the channels upward on M5 and M7, which also run over
-the macros.
+on M4 while the slice's base, offset and write data registers, entry add, bank
+mux and read register can still sit at the pins, which keeps the macro paths
+of edges 3 and 4 short. Signals leave the channels upward on M5 and M7, which
+also run over the macros.
 
 Logic band
 ----------

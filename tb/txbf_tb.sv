@@ -10,6 +10,7 @@ module txbf_tb;
   localparam logic [15:0] ADDR_FB_STATUS    = 16'h0020;
   localparam logic [15:0] ADDR_FB_EVENTS    = 16'h0024;
   localparam logic [15:0] ADDR_FB_COUNT     = 16'h0028;
+  localparam logic [15:0] ADDR_STORE_ENTRY  = 16'h0040;
   localparam logic [15:0] ADDR_STORE_DATA   = 16'h0080;
   localparam logic [15:0] ADDR_RU_MAP       = 16'h0100;
   localparam logic [31:0] ID_VALUE          = 32'h5458_4246;
@@ -41,6 +42,11 @@ module txbf_tb;
   localparam int READY_RANDOM     = 2;
   localparam int READY_SWEEP      = 3;
   localparam int READY_WAIT_VALID = 4;
+  localparam int READY_AFTER_TONE = 5;
+
+  // owner write against a decoder start
+  localparam int OWNER_SWEEP_FIRST = -12;   // last beat edge less the W edge, first step
+  localparam int OWNER_SWEEP_STEPS = 25;    // one report each in the vectors
 
   localparam int     FIFO_SIZE      = 16384;
   localparam int     WAIT_LIMIT     = 40000;   // core cycles for any one wait
@@ -345,7 +351,14 @@ module txbf_tb;
     end
   endtask
 
+  bit     tone_ready_watch = 0;
+  longint tone_ready_edge = -1;    // first edge with tone_ready high while watched
+  longint tone_in_edge = -1;       // last tone transfer
+  int     ready_phase = 0;
+
   task automatic sample_tone(input longint transfer_edge);
+    if (tone_ready_watch && tone_ready === 1'b1 && tone_ready_edge < 0)
+      tone_ready_edge = transfer_edge;
     if (!(tone_valid && tone_ready === 1'b1))
       return;
     if (in_window(transfer_edge, core_port_first, core_port_last))
@@ -359,6 +372,12 @@ module txbf_tb;
       fail("scoreboard overflow");
     if (first_in_edge < 0)
       first_in_edge = transfer_edge;
+    tone_in_edge = transfer_edge;
+    if (ready_mode == READY_AFTER_TONE) begin
+      ready_phase = (ready_phase + 1) % slot_cycles;
+      if (ready_phase == 0)
+        ready_length = ready_length % (slot_cycles + 1) + 1;
+    end
     tones_accepted++;
     tone_next = tone_offer + 1;
   endtask
@@ -469,14 +488,27 @@ module txbf_tb;
           end
         end
       end
+      READY_AFTER_TONE: begin
+        // The drop starts ready_phase edges after the edge that follows a tone transfer, so
+        // over the run it lands on every edge of the tone slot, for up to a slot and one cycle.
+        period = int'(edge_count - tone_in_edge) - ready_phase;
+        chain_ready = !(tone_in_edge >= 0 && period >= 0 && period < ready_length);
+      end
       default:
         chain_ready = 1'b1;
     endcase
   endtask
 
+  bit chain_ready_before = 1'b1;
+  int held_edges [0:8];   // edges that do not advance, by edges since the last tone transfer
+
   task automatic sample_chain(input longint transfer_edge);
     bit taken;
     taken = chain_valid === 1'b1 && chain_ready === 1'b1;
+    if (ready_mode == READY_AFTER_TONE && chain_valid === 1'b1 && !chain_ready_before &&
+        transfer_edge - tone_in_edge <= 8)
+      held_edges[transfer_edge - tone_in_edge]++;
+    chain_ready_before = chain_ready;
     if (in_window(edge_count, core_logic_first, core_logic_last) && chain_valid !== 1'b0)
       fail("chain_valid high while the core logic is in reset");
     if (chain_hold && !in_window(edge_count, core_logic_first, core_logic_last)) begin
@@ -1076,6 +1108,28 @@ module txbf_tb;
     wait_fb_count(header_count());
   endtask
 
+  task automatic window_write(input logic [8:0] entry, input logic [383:0] word);
+    write_expect(ADDR_STORE_ENTRY, {23'd0, entry}, OKAY);
+    for (int index = 0; index < 12; index++)
+      write_expect(ADDR_STORE_DATA + 16'(4 * index), word[32 * index +: 32], OKAY);
+  endtask
+
+  task automatic window_read(input logic [8:0] entry, output logic [383:0] word);
+    write_expect(ADDR_STORE_ENTRY, {23'd0, entry}, OKAY);
+    for (int index = 0; index < 12; index++)
+      read_register(ADDR_STORE_DATA + 16'(4 * index), word[32 * index +: 32]);
+  endtask
+
+  task automatic wait_responses(input string what);
+    int waited = 0;
+    while (rd_busy || wr_busy) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > WAIT_LIMIT)
+        fail($sformatf("%s never answered", what));
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     real rate;
@@ -1158,6 +1212,26 @@ module txbf_tb;
     tone_gap = 20;
     tone_pass_next = 1;
     send_pass();
+
+    // chain_ready drops right after each tone transfer, at every edge of the tone slot
+    for (int count = 0; count <= 8; count++)
+      held_edges[count] = 0;
+    for (int gap = 0; gap <= 40; gap += 40) begin
+      ready_mode = READY_AFTER_TONE;
+      ready_phase = 0;
+      ready_length = 1;
+      tone_gap = gap;
+      tone_pass_next = 1;
+      send_pass();
+    end
+    ready_mode = READY_HIGH;
+
+    // The tone enters stage 1 one edge after its transfer, and the next may enter one slot later.
+    for (int count = 2; count <= slot_cycles + 1; count++) begin
+      $display("stalled edges %0d edges after a tone transfer: %0d", count, held_edges[count]);
+      if (held_edges[count] == 0)
+        fail($sformatf("no edge %0d edges after a tone transfer was stalled", count));
+    end
   endtask
 
   task automatic test_codebooks();
@@ -1352,6 +1426,126 @@ module txbf_tb;
     wait_fb_count(32'd3);
     run_script();
     send_pass();
+
+    owner_sweep();
+    run_script();
+    ready_mode = READY_RANDOM;
+    send_pass();
+  endtask
+
+  // OWNER WRITE AROUND A DECODER START
+  // Each step holds back the last beat of a report while DECODER owns the store and releases
+  // it a fixed number of edges before or after the W transfer of an OWNER_CTRL write of
+  // MAPPER. An early beat lets the decoder start before the write, which must then wait for
+  // the last entry write. A late beat must find the store gone and the report held.
+  task automatic owner_sweep();
+    string  outcomes = "";
+    int     decoded = 3;
+    int     polls;
+    int     last_beat;
+    int     offset;
+    bit     held;
+    bit     beat_released;
+    bit     write_started;
+    longint write_edge;
+    longint beat_edge;
+    logic [31:0] owner_status;
+    logic [31:0] fb_status;
+    ready_mode = READY_HIGH;
+    tone_gap = 50;
+    start_pass();
+    for (int step = 0; step < OWNER_SWEEP_STEPS; step++) begin
+      offset = OWNER_SWEEP_FIRST + step;
+      set_owner(DECODER);
+      start_unit();
+      last_beat = fb_stop;
+      fb_stop = last_beat - 1;
+      wait_fb_sent();
+
+      // W lands on an axi_clk edge, which the bench places on odd core edges
+      write_edge = edge_count + 4 + (offset < 0 ? -offset : 0);
+      if (!write_edge[0])
+        write_edge++;
+      beat_edge = write_edge + offset;
+      beat_released = 0;
+      write_started = 0;
+      while (!(beat_released && write_started)) begin
+        @(posedge core_clk);
+        if (edge_count == beat_edge - 1) begin
+          fb_ready_edge = -1;
+          fb_stop = last_beat;
+          beat_released = 1;
+        end
+        if (edge_count == write_edge - 1) begin
+          tone_blocked = 0;
+          tone_ready_edge = -1;
+          tone_ready_watch = 1;
+          start_write(ADDR_OWNER_CTRL, {30'd0, MAPPER});
+          write_started = 1;
+        end
+      end
+      wait_responses("owner write against a decoder start");
+      wait_fb_sent();
+      if (wr_resp != OKAY)
+        fail($sformatf("OWNER_CTRL write of MAPPER gave response %0d", wr_resp));
+      if (aw_edge != write_edge || w_edge != write_edge || fb_last_edge != beat_edge)
+        fail($sformatf("sweep step missed its edges: W at %0d for %0d, last beat at %0d for %0d",
+                       w_edge, write_edge, fb_last_edge, beat_edge));
+
+      // decoded at once, or held for the next DECODER ownership
+      polls = 0;
+      forever begin
+        read_register(ADDR_OWNER_STATUS, owner_status);
+        if (owner_status[9] && (owner_status[1:0] != DECODER || !owner_status[4]))
+          fail($sformatf("OWNER_STATUS %h while the decoder is busy with a change to MAPPER requested", owner_status));
+        read_register(ADDR_FB_STATUS, fb_status);
+        if (fb_status[3]) begin
+          held = 1;
+          break;
+        end
+        if (!fb_status[1] && !fb_status[0]) begin
+          held = 0;
+          break;
+        end
+        polls++;
+        if (polls > 2000)
+          fail($sformatf("report neither decoded nor waiting, FB_STATUS %h", fb_status));
+      end
+      if (held) begin
+        if (fb_status[2] || !fb_status[1])
+          fail($sformatf("report waiting for DECODER with FB_STATUS %h", fb_status));
+        read_expect(ADDR_FB_COUNT, decoded, 32'hffff_ffff);
+        read_expect(ADDR_OWNER_STATUS, {30'd0, MAPPER}, 32'h0000_0013);
+        tone_ready_watch = 0;
+        set_owner(DECODER);
+        decoded++;
+        wait_fb_count(decoded);
+      end else begin
+        decoded++;
+        wait_fb_count(decoded);
+        if (fb_ready_edge < 0)
+          fail("fb_ready never rose after a decoded report");
+        if (tone_ready_edge >= 0 && tone_ready_edge < fb_ready_edge)
+          fail($sformatf("W of OWNER_CTRL at edge %0d, last beat at edge %0d: tone_ready high at edge %0d, before the last group was written (fb_ready high at edge %0d)",
+                         write_edge, beat_edge, tone_ready_edge, fb_ready_edge));
+        tone_ready_watch = 0;
+      end
+      outcomes = {outcomes, held ? "H" : "D"};
+    end
+
+    // decoded up to the boundary and held after it, with six or more steps on each side
+    $display("owner write of MAPPER, last beat %0d to %0d edges after its W transfer: %s (D decoded at once, H held)",
+             OWNER_SWEEP_FIRST, OWNER_SWEEP_FIRST + OWNER_SWEEP_STEPS - 1, outcomes);
+    for (int step = 0; step < OWNER_SWEEP_STEPS; step++) begin
+      if (step < 6 && outcomes[step] != "D")
+        fail($sformatf("the sweep does not begin with six decoded steps: %s", outcomes));
+      if (step >= OWNER_SWEEP_STEPS - 6 && outcomes[step] != "H")
+        fail($sformatf("the sweep does not end with six held steps: %s", outcomes));
+      if (step > 0 && outcomes[step - 1] == "H" && outcomes[step] == "D")
+        fail($sformatf("a later beat started the decoder where an earlier one did not: %s", outcomes));
+    end
+    set_owner(MAPPER);
+    finish_pass();
   endtask
 
   task automatic test_bad_reports();
@@ -1580,6 +1774,110 @@ module txbf_tb;
       fail($sformatf("read after the AXI reset gave response %0d data %h", rd_resp, rd_data));
     finish_pass();
     run_script();
+
+    axi_reset_read_sweep();
+    axi_reset_commit_sweep();
+  endtask
+
+  // A read offered with a write waits behind it, so a reset that follows its address phase by
+  // 0 to 15 edges falls before, at and after its hand-over to the core.
+  task automatic axi_reset_read_sweep();
+    string  outcomes = "";
+    longint address_edge;
+    for (int delay = 0; delay < 16; delay++) begin
+      start_write(ADDR_FB_EVENTS, 32'h0);
+      start_read(ADDR_OWNER_STATUS, 0);
+      while (!rd_ar_done)
+        @(posedge core_clk);
+      address_edge = ar_edge;
+      cycles(delay);
+      assert_axi_reset();
+      if (!rd_aborted && rd_resp != OKAY)
+        fail($sformatf("OWNER_STATUS read answered before the AXI reset with response %0d", rd_resp));
+      outcomes = {outcomes, rd_aborted ? "-" : "R"};
+      cycles(10);
+      release_axi_reset();
+      start_read(ADDR_ID, 0);
+      wait_responses("ID read after an AXI reset");
+      if (rd_resp != OKAY || rd_data != ID_VALUE)
+        fail($sformatf("AR at edge %0d, axi_rst_n low after edge %0d: the next read of ID gave response %0d data %h",
+                       address_edge, address_edge + delay + 1, rd_resp, rd_data));
+    end
+    $display("OWNER_STATUS read with axi_rst_n low 1 to 16 edges after AR: %s (R answered before the reset)", outcomes);
+  endtask
+
+  // A window read of word 0 keeps the front end busy, so the commit of word 11 is captured
+  // first and handed over later, and the reset falls before, at and after the hand-over.
+  task automatic axi_reset_commit_sweep();
+    logic [383:0] neighbours [3];
+    logic [383:0] old_word;
+    logic [383:0] new_word;
+    logic [383:0] word;
+    logic [31:0]  random_word;
+    logic [8:0]   entries [3] = '{9'd0, 9'd36, 9'd38};
+    string        outcomes = "";
+    longint       data_edge;
+    bit           answered;
+    set_owner(HOST);
+    for (int index = 0; index < 12; index++) begin
+      next_random(random_word);
+      old_word[32 * index +: 32] = random_word;
+    end
+    window_write(9'd37, old_word);
+    for (int index = 0; index < 2; index++) begin
+      for (int part = 0; part < 12; part++) begin
+        next_random(random_word);
+        word[32 * part +: 32] = random_word;
+      end
+      window_write(entries[index + 1], word);
+    end
+    for (int index = 0; index < 3; index++)
+      window_read(entries[index], neighbours[index]);
+
+    for (int delay = 0; delay < 20; delay++) begin
+      for (int index = 0; index < 12; index++) begin
+        next_random(random_word);
+        new_word[32 * index +: 32] = random_word;
+      end
+      write_expect(ADDR_STORE_ENTRY, 32'd37, OKAY);
+      for (int index = 0; index < 11; index++)
+        write_expect(ADDR_STORE_DATA + 16'(4 * index), new_word[32 * index +: 32], OKAY);
+      start_read(ADDR_STORE_DATA, 0);
+      while (!rd_ar_done)
+        @(posedge core_clk);
+      start_write(ADDR_STORE_DATA + 16'd44, new_word[383:352]);
+      while (!(wr_aw_done && wr_w_done))
+        @(posedge core_clk);
+      data_edge = w_edge;
+      cycles(delay);
+      assert_axi_reset();
+      answered = !wr_aborted;
+      if (answered && wr_resp != OKAY)
+        fail($sformatf("word 11 commit answered before the AXI reset with response %0d", wr_resp));
+      cycles(10);
+      release_axi_reset();
+
+      // the entry is wholly old or wholly new, and no other entry changed
+      window_read(9'd37, word);
+      if (word === new_word) begin
+        outcomes = {outcomes, "N"};
+        old_word = new_word;
+      end else if (word === old_word && !answered) begin
+        outcomes = {outcomes, "O"};
+      end else begin
+        fail($sformatf("W at edge %0d, axi_rst_n low after edge %0d, commit %s: entry 37 reads %h, old %h, new %h",
+                       data_edge, data_edge + delay + 1, answered ? "acknowledged" : "not acknowledged",
+                       word, old_word, new_word));
+      end
+      for (int index = 0; index < 3; index++) begin
+        window_read(entries[index], word);
+        if (word !== neighbours[index])
+          fail($sformatf("W at edge %0d, axi_rst_n low after edge %0d: entry %0d changed from %h to %h",
+                         data_edge, data_edge + delay + 1, entries[index], neighbours[index], word));
+      end
+    end
+    $display("word 11 commit with axi_rst_n low 1 to 20 edges after W: %s (O old entry, N new entry)", outcomes);
+    set_owner(MAPPER);
   endtask
 
   task automatic test_axi();

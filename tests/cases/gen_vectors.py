@@ -44,6 +44,10 @@ OP_END = 15
 
 RU_MAP_NOT_BASE = 0xFFFF_FE00  # the base is not reset
 
+# owner write against a decoder start, one report per step of the bench's sweep
+OWNER_SWEEP_REPORTS = 25
+OWNER_SWEEP_BASE = 300
+
 
 # TONE PLAN
 
@@ -527,6 +531,24 @@ def owner():
     run.owner(MAPPER)
     run.end_segment()
     random_tones(run, 160)
+
+    # an owner write swept across the start of each of these reports
+    for index in range(OWNER_SWEEP_REPORTS):
+        run.report(4, OWNER_SWEEP_BASE + 4 * index, 4, 3, 0x0B00 + index)
+    random_tones(run, 200)
+
+    # every entry of the sweep read back through the mapper
+    sweep_rows = [(OWNER_SWEEP_BASE + 4 * index, 4) for index in range(OWNER_SWEEP_REPORTS)]
+    run.owner(HOST)
+    for r, (base, nss) in enumerate(sweep_rows):
+        run.write_ru_row(r, base, nss)
+    run.read(FB_COUNT, 3 + OWNER_SWEEP_REPORTS)
+    run.owner(MAPPER)
+    run.end_segment()
+    for r in range(OWNER_SWEEP_REPORTS):
+        for offset in range(4):
+            run.tone(ru_group_tones(r, offset)[0])
+    run.end_pass()
     run.save()
 
 
@@ -588,6 +610,43 @@ def bad_reports():
     reserved = model.pack_report(8, 24, 3, 0, 0xA00F, edge_angles(rng, 8, 3, 0))
     reserved[0] |= (0x3F << 10) | (0x7F << 25) | (1 << 35) | (0x1FF << 39)
     unit(model.frame_report(reserved), [0], 0xA00F)
+
+    # fb_first on data beat D, where the beat as a header fails (B + G above 512) or passes
+    def good_report(groups, base, nc, codebook, tag):
+        return model.frame_report(model.pack_report(groups, base, nc, codebook, tag,
+                                                    edge_angles(rng, groups, nc, codebook)))
+
+    failing_header = model.pack_header(16, 500, 4, 3, 0xA011)
+    passing_header = model.pack_header(1, 40, 1, 0, 0xA013)
+    unit(good_report(16, 0, 4, 3, 0xA010), [0], 0xA010)
+    first_on_last = frames_of(16, 0, 4, 3, 0xA012)
+    first_on_last[-1] = (failing_header, True, False)
+    unit(first_on_last, [model.ERR_HEADER, model.ERR_RANGE], 0xA011)
+    first_on_last = frames_of(16, 0, 4, 3, 0xA014)
+    first_on_last[-1] = (passing_header, True, False)
+    unit(first_on_last, [model.ERR_HEADER], 0xA013)
+    unit(good_report(8, 16, 4, 2, 0xA015), [model.ERR_HEADER, 0], 0xA015)
+
+    # fb_first and fb_last together on a data beat
+    both = frames_of(16, 0, 4, 3, 0xA016)[:4]
+    both.append((model.pack_header(8, 0, 2, 1, 0xA017), True, True))
+    unit(both, [model.ERR_HEADER, model.ERR_SHORT], 0xA017)
+    unit(good_report(16, 0, 4, 1, 0xA018), [0], 0xA018)
+
+    # fb_first with G = 0 on a data beat, then the rest of the report
+    zero = frames_of(16, 0, 4, 3, 0xA019)
+    zero[3] = (model.pack_header(0, 0, 4, 3, 0xA01A), True, False)
+    unit(zero, [model.ERR_HEADER, model.ERR_GROUPS], 0xA01A)
+    unit(good_report(8, 16, 3, 3, 0xA01B), [0], 0xA01B)
+
+    # a stray beat right after a good report and right after a short one
+    stray = good_report(16, 0, 4, 2, 0xA01C) + [(rng.getrandbits(64), False, False)]
+    unit(stray, [0], 0xA01C)
+    unit(good_report(8, 16, 2, 3, 0xA01D), [0], 0xA01D)
+    short = frames_of(16, 0, 4, 3, 0xA01E)[:-1]
+    short[-1] = (short[-1][0], False, True)
+    unit(short + [(rng.getrandbits(64), False, True)], [model.ERR_SHORT], 0xA01E)
+    unit(good_report(16, 0, 4, 3, 0xA01F), [0], 0xA01F)
 
     rows = [((4 * r) % 25, 4) for r in range(model.RU_COUNT)]
     check_entries(run, rows, run.store)
