@@ -128,9 +128,9 @@ module txbf_decoder
     for (int i = 0; i < DIGITS; i++) begin
       logic [2:0] bits;
       bits = padded[2 * i +: 3];
-      digits[i][0] = bits[1] ^ bits[0];
-      digits[i][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      digits[i][2] = bits[2] ^ negative;
+      digits[i] = {bits[2] ^ negative,
+                   (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]),
+                   bits[1] ^ bits[0]};
     end
     return digits;
   endfunction
@@ -160,8 +160,12 @@ module txbf_decoder
       rows[DIGITS + i] = booth_row(multiplicand_b, digits_b[i], 2 * i);
     end
     for (int i = 1; i < DIGITS; i++) begin
-      rows[i][2 * i - 2] = digits_a[i - 1][2];
-      rows[DIGITS + i][2 * i - 2] = digits_b[i - 1][2];
+      logic [2:0] digit_a;
+      logic [2:0] digit_b;
+      digit_a = digits_a[i - 1];
+      digit_b = digits_b[i - 1];
+      rows[i] = rows[i] | (WIDTH'(digit_a[2]) << (2 * i - 2));
+      rows[DIGITS + i] = rows[DIGITS + i] | (WIDTH'(digit_b[2]) << (2 * i - 2));
     end
     top_a = digits_a[DIGITS - 1][2];
     top_b = digits_b[DIGITS - 1][2];
