@@ -67,6 +67,17 @@ estimates. Every timing figure rests on the typical-only view of
      - not run
      - 82,802
      - 10,577
+   * - `r05_ci_placement <r05_ci_placement.rst>`__
+     - 06eadd7
+     - global placement (CI); detailed placement of r04 failed
+     - +7.4
+     - 0
+     - +143.6
+     - not run
+     - not run
+     - not run
+     - 83,048
+     - 10,597
 
 The bench figures of each landing are in ``bench_figures.csv``, written by
 ``make check-bench-figures``.

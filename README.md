@@ -21,15 +21,16 @@ sign-off run are the next work. The figures below come from the commit named in 
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| core_clk 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +19 ps after placement repair, functional mode; +5.6 ns in shift (estimate: placement parasitics, ideal clocks) | r04, commit 5e97a84 |
-| axi_clk 1882 ps, 56 ps uncertainty | +113 ps functional; +5.5 ns in shift (same estimate) | r04 |
+| core_clk 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +7.4 ps at global placement, TNS 0, functional mode; +5.5 ns in shift (estimate: placement parasitics, ideal clocks, typical-only SRAM view) | r05, CI run of commit 06eadd7 |
+| axi_clk 1882 ps, 56 ps uncertainty | +143.6 ps functional; +5.5 ns in shift (same estimate) | r05 |
+| Hold at FF, clock tree, routed timing | not run: detailed placement fails (see below) | r05 |
 | Tone rate at L = 4, at least 265 Mtones/s | 265.7 Mtones/s | bench workload, `runs/bench_figures.csv` |
 | Latency at most 13 cycles | 13 cycles | bench workload |
 | 512-group report load under 10 us | 8.46 us | bench report_load |
-| Outline 1.6:1, utilization 56% | die 261.36 x 163.35 um (1.600:1), 54.8% at global placement before the tree and repair | `make check-floorplan`, r04 |
-| SLVT at most 25% of cells | 0% at placement (no repair yet) | `make check-vt-share` |
-| Cells (planned 100,000 in the limits, about 50,000 in the plan) | 82,802 after synthesis | r04 |
-| Mutants caught (bars 85% and 70%) | 27 of 30 (90%), 19 of 20 in control logic (95%) | CI run of commit 3b78ff4 |
+| Outline 1.6:1, utilization 56% | die 261.36 x 163.35 um (1.600:1), 54.8% at global placement, before the tree and repair | `make check-floorplan`, r05 |
+| SLVT at most 25% of cells | 0% of 79,829 cells at global placement (no timing repair yet) | `make check-vt-share`, r05 |
+| Cells (planned 100,000 in the limits, about 50,000 in the plan) | 83,048 after synthesis, L = 4 | r05 |
+| Mutants caught (bars 85% and 70%) | 27 of 30 (90%), 19 of 20 in control logic (95%) | CI run of commit 06eadd7 |
 | Static IR drop 3% per rail | not run | |
 | DRC, LVS, antennas, hold at FF | not run | |
 
@@ -43,7 +44,9 @@ clock gate (the pipeline already advances once the output register is cleared).
 
 The global placement of r04 was taken on through the flow's detailed placement, which
 failed to legalize 3,771 cells (most of them decoder cells in the staging channel,
-DPL-0036, max displacement 27 um). That is the first item of the next pass.
+DPL-0036, within the default 27 um of displacement); without a limit every cell was
+placed but 2,496 end caps failed the row check (DPL-0033). That is the first item of
+the next pass, ahead of the clock tree and routing.
 
 ## Layout of the repository
 
