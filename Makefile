@@ -34,7 +34,7 @@ SPEF_SLOW ?= build/signoff/txbf/parasitics/slow.spef
 SPEF_FAST ?= build/signoff/txbf/parasitics/fast.spef
 
 
-.PHONY: all synth floorplan place cts route final signoff ci ci-function ci-flow ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts route final signoff ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
         check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -139,13 +139,19 @@ check-floorplan-bad:
 # The bench lane and the flow lane run side by side, and the checks of the placed database run together.
 CI_STEP = flow/ci_step.sh
 
+# Every CI_STEP line below counts, the five placed-database checks of ci-placed included.
+CI_STEP_COUNT = 13
+
 ci:
 	@rm -rf build/ci/steps
 	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-summary:
 	@passed=$$(grep -l '^passed' build/ci/steps/*.result | wc -l); \
 	failed=$$(grep -l '^FAILED' build/ci/steps/*.result | wc -l); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 10
+	echo "$$passed passed, $$failed failed, $(CI_STEP_COUNT) expected"; \
+	test $$failed -eq 0 -a $$passed -eq $(CI_STEP_COUNT)
 
 ci-function:
 	@$(CI_STEP) signoff-fn $(MAKE) --no-print-directory signoff-fn
