@@ -82,6 +82,7 @@ synthesis, floorplan and global placement with the placed-database checks, `sign
 --early` on the placed database, the floorplan check and the Vt share check.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, `make signoff` (the whole flow and the full sign-off run), `make checks`,
+`make final`, `make signoff` (the whole flow and the full sign-off run; the stages after
+global placement are written but have not yet run through, see r05), `make checks`,
 `make report-slack` and `make picture`. Each stage saves its database under
 `build/txbf/` and reruns only when the content of its inputs changes.
