@@ -106,6 +106,9 @@ ECO_RESULTS = $(BUILD)/results/asap7/txbf/eco
 ECO_PARASITICS = build/signoff_parasitics
 ECO_SETUP_MARGIN = 20
 ECO_HOLD_MARGIN = 5
+# Register clock pin slew at SS, in ps, above which a clock leaf is split or its driver upsized. The specification's
+# limit is 60 ps at TT; the ECO reads only SS and FF, and the threshold leaves room for the slower cells at SS.
+ECO_CLOCK_SLEW = 75
 
 eco: $(STAMPS)/eco.sha
 
@@ -117,24 +120,30 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	    TXBF_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/SS.spef TXBF_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/FF.spef \
-	    TXBF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TXBF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	    TXBF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TXBF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    TXBF_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
 	  cp $(ECO_RESULTS)/6_final.odb $(BUILD)/release.odb && \
 	  cp $(ECO_RESULTS)/6_final.gds $(BUILD)/release.gds'
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist with scan chains, parasitics, constraints with resolved port budgets, and Liberty at SS, TT and FF.
+# The parasitics are sign-off's own, one SPEF a corner, from the sign-off run of the release database.
 VIEWS = build/views
+SIGNOFF_OUT = build/signoff/txbf
 
 views: eco
 	@mkdir -p $(VIEWS)
+	@for corner in SS TT FF; do test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
+	  { echo "FAIL views: no $(SIGNOFF_OUT)/parasitics/$$corner.spef, run make signoff"; exit 1; }; done
 	cp $(BUILD)/release.gds $(VIEWS)/txbf.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/txbf.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/txbf.spef
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/txbf_$$corner.spef; done
 	for corner in ss tt ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DB=$(CURDIR)/$(BUILD)/release.odb \
-	    VIEW_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef || exit 1; \
+	    VIEW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$upper.spef || exit 1; \
 	done
 	ls -l $(VIEWS)
 

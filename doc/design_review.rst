@@ -229,7 +229,7 @@ path on ``scan_en``.
    * - U3
      - Each macro clock pin (25 fF) joins a leaf after the tree is built, and nothing rebalances that leaf. On a ``BUFx4`` leaf at SS with about 20 registers the arrival of the leaf grows by about 37 ps and its slew from about 42 to 123 ps.
      - minor
-     - Not changed. The registers on those leaves and the macro itself are timed with the added load by repair after the tree and at sign-off. Clock slew is judged by sign-off's clocks check.
+     - Changed after r08. Each macro now gets a buffer of its own beside the leaf's driver, fed from the same branch (``flow/clock.tcl``). The 38 register clock pins at 147 ps at TT that r08's sign-off found had another cause, leaves that reach far registers (specification, section Clock trees).
      - sign-off ``clocks`` and ``slack``
    * - U4
      - The floorplan check accepts 56% within 1.5 points, so r07's 57.1% would pass, and its growth figure cited a run that had not been made. Two figures of the floorplan text were out of date (row ends, logic band height).

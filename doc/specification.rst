@@ -826,14 +826,20 @@ default, because the trees route on the upper layers.
 
 * The eight macros are taken off ``core_clk`` before the tree is built, since
   the builder would give them a short tree of their own and clock them well
-  before the registers they exchange data with. Afterwards each macro clock pin
-  joins the leaf net of the nearest ``core_clk`` register that buffers alone
-  connect to the port. A leaf behind a clock gate is never used, because the
+  before the registers they exchange data with. Afterwards each macro gets a
+  buffer of its own, a twin of the driver of the leaf net of the nearest
+  ``core_clk`` register that buffers alone connect to the port, placed beside
+  that driver and fed from the same branch. The macro is then clocked with
+  its neighbours, and its clock pin (about 25 fF) does not load the leaf
+  (design review U3). A leaf behind a clock gate is never used, because the
   macros run on the free clock.
 * ``axi_clk`` clocks 161 registers and ``core_clk`` about 7,600, so the
   ``axi_clk`` tree comes out some 250 ps shorter. Buffers are added at its root
-  until its mean arrival at the slow corner is within 12 ps of ``core_clk``'s.
-  Paths between the two clocks then see only the skew of the two trees, and
+  until its mean arrival at the slow corner, as estimated after placement, is
+  less than 40 ps ahead of ``core_clk``'s: in r08 the routed ``axi_clk`` tree
+  came out 27.7 ps later against ``core_clk`` than this estimate, and its worst
+  setup paths ran from ``axi_clk`` into ``core_clk``, so the estimate aims 28 ps
+  early. Paths between the two clocks then see only the skew of the two trees, and
   ``checks/clock_tree.tcl`` holds the two mean arrivals within 30 ps of each
   other at the slow and the fast corner.
 * Port registers sit on ungated leaves. Their arrival is reported against the
@@ -845,6 +851,19 @@ fast corners together with a hold margin of 15 ps. The flow leaves
 ``scan_en`` free, so that the shift paths get hold repair with the functional
 ones, and drops only its setup check at the functional period, because it
 changes only while the clocks are stopped or shifting at 100 MHz.
+
+The tree builder clusters the registers of each clock gate by location, but
+where a gate's registers stand in two groups far apart it can put both on one
+leaf. Behind the gates ``u_seq/s2_clk``, ``u_seq/s3_clk`` and
+``u_mapper/r_clk`` the tone index registers stand some 90 um east of the rest
+of their group, and six leaves reached from about x = 30 to x = 165 um: on
+placement estimates their far registers read 128 ps of clock slew at SS, and
+r08's sign-off found 38 register clock pins at 147 ps at TT against the limit
+of 60 ps. The ECO stage therefore reads the clock pin slew at SS on the
+extracted parasitics, and on each leaf over 75 ps moves the registers farther
+from the driver than half the farthest one to a ``BUFx4`` LVT buffer of their
+own at their centroid. A leaf without such a far group gets its driver one
+size up.
 
 The tree builder also adds dummy loads (``CKINVDC`` inverters) to balance
 branches, and placement repair put one buffer on the ``core_clk`` port net.

@@ -2,8 +2,12 @@ source $::env(TXBF_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each macro joins the leaf net of the nearest ungated core_clk register, so that it is clocked with its neighbors.
+# Each macro is clocked from the branch above the leaf of the nearest ungated core_clk register, through a buffer of
+# its own that is a twin of that leaf's driver and stands beside it, so that the macro is clocked with its neighbors.
 # A leaf qualifies only if buffers alone lead from it back to the port, since the macros' clock is never gated.
+# The macro's clock pin (about 25 fF) is not hung on the leaf itself: on a BUFx4 leaf of about 20 registers it
+# raised the leaf's slew at SS from about 42 to 123 ps (design review U3), and r08's routed block had 38 register
+# clock pins at 147 ps at TT, over the specification's 60 ps.
 proc txbf_ungated_leaf {net port} {
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     if {[txbf_port_of $net] eq $port} {
@@ -19,6 +23,7 @@ proc txbf_ungated_leaf {net port} {
 }
 
 set leaves {}
+set macro_buffers [dict create]
 foreach inst [txbf_cells_of SDFH*] {
   set net [[$inst findITerm CLK] getNet]
   if {[txbf_ungated_leaf $net core_clk]} {
@@ -42,9 +47,23 @@ dict for {name port_net} $::txbf_macro_clock {
   if {$best eq ""} {
     error "no leaf net of core_clk for $name"
   }
-  $pin connect $best
-  puts [format "clock: %s clk on %s, %.1f um from its nearest register" $name [$best getName] [txbf_um $best_distance]]
+  set leaf_driver [[txbf_driver $best] getInst]
+  set branch [[$leaf_driver findITerm A] getNet]
+  set index [dict size $macro_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clknet_$index]
+  $net setSigType CLOCK
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  dict set macro_buffers $name [$buffer getName]
+  puts [format "clock: %s clk by %s (%s) from %s, beside the driver of %s, %.1f um from its nearest register" \
+    $name [$buffer getName] [[$leaf_driver getMaster] getName] [$branch getName] [$best getName] [txbf_um $best_distance]]
 }
+global_connect
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, which only exists once the tree is built,
@@ -57,6 +76,8 @@ estimate_parasitics -placement
 # BALANCE OF THE TWO TREES
 # axi_clk clocks a few hundred registers and core_clk several thousand, so the axi_clk tree comes out shorter.
 # Buffers at its root delay it to the core_clk tree's mean arrival, since paths between the two clocks are timed with both.
+# insert_buffer appends the same number to both names, so the buffer and its net get different stems: a cell that bears a
+# net's name stops every reader of the written netlist.
 proc txbf_mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -76,16 +97,20 @@ proc txbf_mean_arrival {clock} {
 
 set port [$block findBTerm axi_clk]
 lassign [$port getFirstPinLocation] found root_x root_y
+# The placement estimate reads the axi_clk tree early: in r08 the routed axi_clk tree came out 27.7 ps later against
+# core_clk at SS than it was estimated here, and its worst setup path ran from axi_clk into core_clk. The buffers
+# therefore stop with axi_clk estimated 28 ps ahead of core_clk, within one buffer (about 25 ps) above that.
+set routing_shift 28.0
 set core_mean [txbf_mean_arrival core_clk]
 for {set count 0} {$count < 24} {incr count} {
   set gap [expr {$core_mean - [txbf_mean_arrival axi_clk]}]
-  puts [format "clock: axi_clk mean arrival %.1f ps behind core_clk" $gap]
-  if {$gap < 12.0} {
+  puts [format "clock: axi_clk mean arrival %.1f ps ahead of core_clk" $gap]
+  if {$gap < 12.0 + $routing_shift} {
     break
   }
   insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [txbf_um $root_x] [expr {[txbf_um $root_y] - 4.0}]] \
-    -buffer_name axi_clk_delay -net_name axi_clk_delay
+    -buffer_name axi_clk_delay_buf -net_name axi_clk_delay_net
   estimate_parasitics -placement
 }
 

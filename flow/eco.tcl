@@ -112,6 +112,80 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# CLOCK LEAVES THAT REACH FAR REGISTERS
+# The tree builder put a few registers of the clock gates u_seq/s2_clk, u_seq/s3_clk and u_mapper/r_clk (the tone
+# index registers, about 90 um east of the rest of their gated group) on leaves with the group's near registers.
+# After the tree their clock pins read 128 ps of slew at SS on placement estimates, and r08's routed block had 38
+# register clock pins at 147 ps at TT, against the specification's 60 ps. On each leaf with a register clock pin over
+# TXBF_ECO_CLOCK_SLEW at SS, the registers farther from the driver than half the farthest one move to a buffer of their
+# own at their centroid. A leaf with no such far group gets its driver one size up instead.
+proc txbf_split_far_leaves {limit_ps} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} {
+      set net [get_nets -of_objects $pin]
+      dict set leaves [get_full_name $net] $net
+    }
+  }
+  set split 0
+  set upsized 0
+  dict for {name sta_net} $leaves {
+    set net [sta::sta_to_db_net $sta_net]
+    set driver [txbf_driver $net]
+    if {$driver eq ""} {
+      error "eco: clock net $name has no driver"
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set sinks {}
+    set farthest 0
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend sinks [list $pin $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far {}
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      lassign $sink pin x y distance
+      if {$distance > $farthest / 2} {
+        lappend far $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {[llength $far] > 0 && [llength $far] < [llength $sinks] && $farthest > [txbf_dbu 40.0]} {
+      set cx [txbf_um [expr {$sx / [llength $far]}]]
+      set cy [txbf_um [expr {$sy / [llength $far]}]]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location [list $cx $cy] \
+        -buffer_name clock_split_buf -net_name clock_split_net]
+      set new_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+      $new_net setSigType CLOCK
+      puts [format "eco: %d of %d registers of %s, %.1f um from its driver, moved to %s at (%.1f, %.1f)" \
+        [llength $far] [llength $sinks] $name [txbf_um $farthest] [get_full_name $buffer] $cx $cy]
+      incr split
+    } else {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set bigger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+      if {![dict exists $bigger $master]} {
+        puts "eco: clock leaf $name over the slew limit, driven by $master, which has no larger twin here"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $bigger $master]]
+      puts [format "eco: driver of %s, %d registers within %.1f um, from %s to %s" \
+        $name [llength $sinks] [txbf_um $farthest] $master [dict get $bigger $master]]
+      incr upsized
+    }
+  }
+  return [list $split $upsized]
+}
+lassign [txbf_split_far_leaves $::env(TXBF_ECO_CLOCK_SLEW)] split upsized
+puts "eco: $split clock leaves split, $upsized leaf drivers upsized"
+
 repair_design -slew_margin 5 -cap_margin 5
 # Pin swaps, cloning and buffer removal would move loads off a net whose driver stays, and leave its old wire
 # behind, so only resizing and new buffers are allowed.
@@ -190,8 +264,27 @@ foreach inst [$block getInsts] {
 puts "eco: $neighbours more nets rerouted beside the changed cells"
 
 # ROUTING AND FILL
+# If the router still stops on a pin without an access point, every signal wire is rebuilt on the guides that
+# global routing left, which is slower but does not depend on which old wires block a pin.
 if {[llength $changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed routing stopped ($message); every signal wire is rebuilt on its guides"
+    set rebuilt 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rebuilt
+      }
+    }
+    puts "eco: $rebuilt nets rerouted in full"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  }
+  # Rerouted nets can break the antenna rules again, so the flow's own repair loop follows.
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  }
+  puts "eco: [check_antennas] nets break the antenna rules after routing"
 } else {
   puts "eco: no cell changed, so the routing stands"
 }
