@@ -136,6 +136,27 @@ foreach item $macros {
 set final [expr {[info exists ::env(TXBF_FINAL)] && $::env(TXBF_FINAL)}]
 if {$final} {
   puts "SKIP channel_blockage: removed before detailed placement, so not judged on a final database"
+  # Design review U2: nothing limits the cell density in the channels once the blockages are gone, so the share of
+  # each channel's area that cells other than fill and taps take is given as a figure. The routing check judges
+  # whether the pin escapes still route.
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$master getName]]} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] cell_left cell_bottom cell_right cell_top
+      set width [expr {min($cell_right, $right) - max($cell_left, $left)}]
+      set height [expr {min($cell_top, $top) - max($cell_bottom, $bottom)}]
+      if {$width > 0 && $height > 0} {
+        set used [expr {$used + $width * $height}]
+      }
+    }
+    puts [format "INFO channel_density: channel at x %.2f to %.2f um, cells take %.1f%% of its area" \
+      $left $right [expr {100.0 * $used / (($right - $left) * ($top - $bottom))}]]
+  }
   set channels {}
 }
 foreach channel $channels {
