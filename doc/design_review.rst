@@ -224,7 +224,7 @@ path on ``scan_en``.
    * - U2
      - After the channel blockages are removed, nothing limits the cell density in the channels. Detailed placement improvement, hold buffers and repair can fill the channel rows, and only the 2.16 um row cut keeps the pin escapes free.
      - major
-     - Not changed for this pass. In r07 the cells of the slice 1 channel took 31.5% of its area after global routing, against the 50% that the blockage allowed. The channel density is measured on the routed database.
+     - Not changed. In r07 the cells of the slice 1 channel took 31.5% of its area after global routing, against the 50% that the blockage allowed. ``make check-final-floorplan`` now gives each channel's cell density on the release database.
      - run record of the routed pass
    * - U3
      - Each macro clock pin (25 fF) joins a leaf after the tree is built, and nothing rebalances that leaf. On a ``BUFx4`` leaf at SS with about 20 registers the arrival of the leaf grows by about 37 ps and its slew from about 42 to 123 ps.
