@@ -150,7 +150,8 @@ views: eco
 # The sign-off run, then the project's own checks of what it does not measure
 signoff: eco
 	signoff run signoff/txbf.toml -j $(NUM_CORES); status=$$?; \
-	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf || status=1; \
+	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
+	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics || status=1; \
 	exit $$status
 
 # CHECKS

@@ -6,7 +6,9 @@ CLOCK_TREE_DB ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.
 SCAN_DESIGN ?= $(firstword $(wildcard $(BUILD)/results/asap7/txbf/eco/6_final.v $(RESULTS)/6_final.v $(BUILD)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb))
 VT_DESIGN ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb $(RESULTS)/1_synth.odb))
 BENCH_LOGS ?=
-# The routed database is read with its extracted parasitics, earlier ones with placement estimates.
+# The routed database is read with its extracted parasitics, earlier ones with placement estimates. With
+# CLOCK_TREE_PARASITICS set to a sign-off run's parasitics folder, each corner reads its own SPEF (SS.spef, FF.spef).
+CLOCK_TREE_PARASITICS ?=
 CLOCK_TREE_SPEF ?= $(if $(findstring release,$(CLOCK_TREE_DB)),$(BUILD)/results/asap7/txbf/eco/6_final.spef)
 
 .PHONY: checks checks-bad check-xreset check-xreset-bad check-scan-shift check-scan-shift-bad \
@@ -41,9 +43,12 @@ check-clock-tree:
 	@mkdir -p $(CHECKS_OUT)/clock_tree
 	status=0; \
 	for corner in slow fast; do \
+	  case $$corner in slow) rc=SS;; fast) rc=FF;; esac; \
+	  spef="$(if $(CLOCK_TREE_PARASITICS),$(abspath $(CLOCK_TREE_PARASITICS))/$$rc.spef,$(if $(CLOCK_TREE_SPEF),$(abspath $(CLOCK_TREE_SPEF))))"; \
+	  if [ -n "$$spef" ] && [ ! -f "$$spef" ]; then echo "FAIL clock_tree $$corner: no parasitics $$spef"; status=1; continue; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_tree.tcl LOG_DIR=$(CURDIR)/$(CHECKS_OUT)/clock_tree \
 	    RUN_LOG_NAME_STEM=$$corner CHECK_DB=$(abspath $(CLOCK_TREE_DB)) CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$(if $(CLOCK_TREE_SPEF),$(abspath $(CLOCK_TREE_SPEF))) || status=1; \
+	    CHECK_SPEF=$$spef || status=1; \
 	done; \
 	exit $$status
 

@@ -23,6 +23,11 @@ sdc = ["constraints/txbf_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, and address bits [1:0] are ignored (interface, section Registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
