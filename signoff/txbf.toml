@@ -40,8 +40,6 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and enters its own domain through a two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the synchronizers, so the tester drives the resets straight into the reset logic"
+# In shift mode scan_mode bypasses the synchronizers, so the tester drives the resets straight into the reset logic.
+# The crossings check searches only the functional mode (shift only shifts the chains), so that bypass has no entry:
+# one for mode shift matched nothing in the run of the routed netlist (r09) and failed.

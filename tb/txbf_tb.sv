@@ -501,9 +501,18 @@ module txbf_tb;
 
   bit chain_ready_before = 1'b1;
   int held_edges [0:8];   // edges that do not advance, by edges since the last tone transfer
+  // Until the reset applied at time zero has acted, the chain port shows whatever the registers
+  // powered up with (a gate simulation starts them at random), so it is judged only from the
+  // first edge of that reset's logic window on.
+  longint chain_judged_from = 0;
 
   task automatic sample_chain(input longint transfer_edge);
     bit taken;
+    if (edge_count < chain_judged_from) begin
+      chain_ready_before = chain_ready;
+      chain_hold = 0;
+      return;
+    end
     taken = chain_valid === 1'b1 && chain_ready === 1'b1;
     if (ready_mode == READY_AFTER_TONE && chain_valid === 1'b1 && !chain_ready_before &&
         transfer_edge - tone_in_edge <= 8)
@@ -1916,6 +1925,7 @@ module txbf_tb;
     axi_rst_n = 1'b0;
     open_core_windows();
     open_axi_windows();
+    chain_judged_from = core_logic_first;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = 8'h00;
