@@ -111,6 +111,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 89,875
      - 11,887
+   * - `r09_release_eco <r09_release_eco.rst>`__
+     - 0115218 (sign-off 1191ec2)
+     - GDS; whole sign-off of the routed database; the ECO stopped again (DRT-1231)
+     - -18.2 (sign-off, extracted)
+     - -81.8
+     - included in core_clk figures
+     - -1.9 at SS, +1.1 at FF
+     - 0
+     - 0
+     - 89,799
+     - 11,882
 
 The bench figures of each landing are in ``bench_figures.csv``, written by
 ``make check-bench-figures``.
