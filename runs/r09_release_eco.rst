@@ -212,7 +212,10 @@ Mutants: 27 of 30 (90%) and 18 of 20 in control logic (90%), against
 bars of 85% and 70%. The survivors are 12, 17, 19 and 94, which the README
 explains, and 103, new in this draw: ``u_decoder.emit`` stuck at 1 in
 ``emit && column_index[STAGES] == 2'd3``, in the logic of
-``u_decoder.dec_entry``. It has not been analysed and has no better test yet.
+``u_decoder.dec_entry``. The store reads ``dec_entry`` only while ``dec_wr``
+is high, and every ``dec_wr`` comes with a fresh load from the same
+``out_group``, which changes only on a real emit, so no port can show it; the
+mutant tool did not prove this.
 
 Own checks on 6_final
 ---------------------
@@ -253,3 +256,11 @@ What this run decided
   changed cell rebuilt. The next attempt has to find why that pin loses its
   access points (a new neighbour from legalization is the suspect) before it
   spends another 45 minutes of routing.
+* Every fix of the ECO round except the Vt swaps moves or adds cells, and
+  so needs the router. The next flow run moves them ahead of detailed
+  routing, where the router takes them in its one full pass: the leaf split
+  into the tree step (tried there on this run's ``4_cts.odb``), the port
+  buffers beside scan stitching, and setup repair after global routing with
+  a margin that covers the 17.7 ps this run lost between global routing
+  (-0.5 ps) and sign-off (-18.2 ps). The ECO round on the routed database
+  then only swaps cells of the same footprint.

@@ -10,73 +10,80 @@ two stage the report, six hold 512 steering entries.
 
 ![Routed layout of txbf](runs/images/routed.png)
 
-The picture is the routed block of run r08 (M4 wiring and M7 straps): the macro row
+The picture is the routed block of run r09 (M4 wiring and M7 straps): the macro row
 along the south edge as four facing pairs with their pin channels, staging at the west,
 and the logic above and beside it. Die 264.384 x 165.24 um.
 
 ## Status
 
 Not signed off. The block is routed to GDS at full size and the RTL is frozen (below).
-Sign-off of the routed database found no DRC, LVS, routing, antenna, placement, grid or
-macro error, and the timing and electrical misses below. The ECO stage of commit
-3f013df, which targets them, stopped in its detailed routing on a pin that had lost
-its access point (DRT-1231); the stage now also reroutes the nets beside each changed
-cell, which has not run yet. No release database exists, and no sign-off run has
-judged one. Every open item
-stands in `signoff/pending` with its figure. The figures come from run r08 (flow of
-commit b27665e) and its sign-off run on the routed database (`-D database=6_final`,
-groups timing, layout and decks) unless a row says otherwise. Timing figures rest on the typical-only view of `fakeram_256x128` and
-are estimates for paths that touch a macro.
+A whole sign-off run judged the routed database of run r09 (`6_final`, flow of commit
+0115218): SIGNOFF_VERDICT. It found no DRC, LVS, routing, placement, grid, macro,
+equivalence, structure, crossing, parasitics or gate-simulation error, measured power
+and IR drop for the first time, and the misses below. The ECO stage, which targets
+them, met its own timing targets on sign-off's parasitics but stopped in its detailed
+routing (DRT-1231, runs/r09), so no release database exists yet. Every open item
+stands in `signoff/pending` with its figure. The figures come from that run unless a
+row says otherwise. Timing figures rest on the typical-only view of `fakeram_256x128`
+and are estimates for paths that touch a macro; so are power and IR drop, which take
+the macros' power from Liberty only.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | -41.7 ps at SS, 9 of 16,605 endpoints, TNS -212 ps, all on `axi_clk` to `core_clk` paths into `u_regs/ru_read`; +226.5 ps at TT, +283.0 ps at FF | sign-off of the routed database before the ECO, r08 |
-| Hold at SS and FF, 8 ps uncertainty | -4.9 ps at SS (`scan_in[6]` to a scan input, 2 endpoints), +1.5 ps at FF, +2.6 ps at TT | r08, before the ECO |
-| Scan shift 100 MHz | setup +5.47 ns at SS; hold as above | r08, before the ECO |
-| DRC, LVS, antennas | DRC 0 (92 of 459 windows, 37,853 markers of the 17 rules that stock blocks also break), LVS clean (metal and vias traced to the cell pins), router 0, antennas 0 (the kit has no antenna rules) | r08, before the ECO |
-| Static IR drop 3% per rail, 1.5 mW a macro | not measured: the netlist of the routed database could not be read (two instances named like nets), which the ECO stage mends | r08 |
-| Power (workload bench) | not measured, for the same reason | r08 |
-| Outline 1.6:1, utilization 56% | die 264.384 x 165.24 um (1.600:1), core 260.064 x 160.92 um, 55.7% in the routed block (cells 12,064 um2, macros 11,236 um2) | `make check-final-floorplan` |
-| SLVT at most 25% of cells | SLVT 0.2% of 89,875 cells at global routing; 242 clock network cells not LVT, which the ECO stage swaps | `make check-vt-share` |
-| Clock trees | insertion 361.6 ps (SS) and 220.4 ps (FF) for `core_clk`, skew 99.1 and 57.3 ps; `axi_clk` mean 21.4 ps (SS) and 3.3 ps (FF) after `core_clk`'s, within 30 ps; port registers within -7.5 to +13.9 ps of the mean; extracted parasitics, r08 before the ECO | `make check-clock-tree` |
+| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | -18.2 ps at SS, 11 of 16,605 endpoints, TNS -81.8 ps, on the CSD phase to sine table paths through one 102-load buffer; +226.8 ps at TT, +283.8 ps at FF | sign-off of `6_final`, r09 |
+| Hold at SS and FF, 8 ps uncertainty | -1.9 ps at SS (`scan_in[6]` to a scan input, 2 endpoints), +3.3 ps at TT, +1.1 ps at FF | r09 |
+| Scan shift 100 MHz | setup +5.47 ns at SS, +5.60 at TT, +5.68 at FF; hold as above | r09 |
+| DRC, LVS, antennas | DRC 0 (92 of 459 windows; 37,888 markers in the 17 rules that stock blocks also break), LVS clean (metal and vias traced to the cell pins), router 0, antennas: the kit has none | r09 |
+| Static IR drop 3% per rail, 1.5 mW a macro | 0.78% on VDD (5.5 mV), 0.86% on VSS (6.0 mV), estimate | r09 |
+| Power (workload bench) | 60.0 mW at TT on the workload (macros 36.0, clock network 7.9, leakage 1.1 mW), estimate (activity without cell delays) | r09 |
+| Outline 1.6:1, utilization 56% | die 264.384 x 165.24 um (1.600:1), core 260.064 x 160.92 um, 55.7% (cells 12,059 um2, macros 11,236 um2) | floorplan check on `6_final`, r09 |
+| SLVT at most 25% of cells | SLVT 0.2% (204 of 89,799 cells), flip-flops all LVT; 242 clock network cells not LVT, which the ECO stage swaps | `make check-vt-share` on `6_final`, r09 |
+| Clock trees | insertion 361.6 ps (SS) and 220.6 ps (FF) for `core_clk`, skew 101.0 and 57.7 ps; `axi_clk` mean 3.0 ps (SS) and 11.1 ps (FF) ahead of `core_clk`'s, within 30 ps; port registers within -6.8 to +13.6 ps of the mean | `make check-clock-tree` with sign-off's SPEF, r09 |
+| Clock pin slew at TT, 60 ps | 141.9 ps at 40 of 7,759 register clock pins | r09 |
 | Tone rate at L = 4, at least 265 Mtones/s | 265.7 Mtones/s | bench workload, `runs/bench_figures.csv` |
 | Latency at most 13 cycles | 13 cycles | bench workload |
 | 512-group report load under 10 us | 8.46 us | bench report_load |
-| Cells (planned 100,000 in the limits, about 50,000 in the plan) | 83,048 after synthesis; 89,875 in the routed block | r05, r08 |
-| Coverage (90% of lines and branches) | 99.9% of lines, 98.6% of branches | `signoff run --only coverage`, commit 54b0253 |
-| Mutants caught (bars 85% and 70%) | 27 of 30 (90%), 19 of 20 in control logic (95%) | CI run of commit 06eadd7 |
+| Cells (planned 100,000 in the limits, about 50,000 in the plan) | 83,048 after synthesis; 89,799 in the routed block | r09 |
+| Coverage (90% of lines and branches) | 99.9% of lines (1,040 of 1,041), 98.6% of branches (419 of 425) | r09 |
+| Mutants caught (bars 85% and 70%) | 27 of 30 (90%), 18 of 20 in control logic (90%) | r09 |
 
 Open, with the cause where it is known:
 
-* Setup at SS misses by 41.7 ps on `axi_clk` to `core_clk` paths from the AXI request
-  register through the RU map read into `u_regs/ru_read`. The launch leaf of `axi_clk`
-  arrives 74 ps after the capture leaf of `core_clk`, although the two trees' means are
-  within 21.4 ps. The ECO round's own timer read this path at -17.9 ps on the same
-  parasitics, a gap not yet explained; the round resized 32 cells for +20 ps in its own
-  view before its routing stopped.
-* Hold at SS misses by 4.9 ps at `scan_in[6]`, and `scan_in[5]` and `scan_in[6]` have
+* Setup at SS misses by 18.2 ps. The worst paths run from the CSD phase registers
+  through `u_csd/place9078`, a `BUFx10` that the placement repair put on a 102-load
+  net of the sine table; its far loads see up to 340 ps of slew, which also makes the
+  electrical check's slew misses (17 to 26 pins a corner over 320 ps). The ECO round
+  split that net and met +20.2 ps on a timer that read the same -18.2 ps as sign-off.
+* Hold at SS misses by 1.9 ps at `scan_in[6]`, and `scan_in[5]` and `scan_in[6]` have
   no port buffer, because the chains were stitched after the flow buffered the ports.
-  The ECO stage adds the buffers (and one at `scan_mode`).
-* Clock slew at TT reaches 147 ps at 38 of 7,759 register clock pins, against
-  sign-off's 60 ps for ASAP7. The cause is not yet found.
-* Two data pins in the mapper reach 328.6 ps of slew against 320 ps.
-* The `axi_clk` root buffers of the tree step carry the names of nets, which stopped
-  every reader of the written netlist: power, IR drop, the parasitics of two nets, and
-  the gate simulation, equivalence, RTL, structure and crossing checks, which were
-  therefore not run on the routed netlist. The ECO stage renames them; the tree step
-  itself still names them so.
-* Some 8,100 hold buffers, most of them in scan links, take 5% of the cell area. A
-  chain order that follows the clock gates would need fewer.
-* The ECO stage stopped with DRT-1231 (above) and is not yet run through, so `make
-  signoff` stops there, and `make views`, which reads its release database, has not run.
+  The ECO stage adds the buffers (and one at `scan_mode`) and met +5.2 ps of hold.
+* Clock slew at TT reaches 141.9 ps at 40 register clock pins: six leaves behind the
+  clock gates of `u_seq` and `u_mapper` reach the tone index registers 100 um from
+  their drivers. The ECO stage moves those registers to buffers of their own.
+* The ECO stage's detailed routing stops with DRT-1231 on a pin of an unchanged
+  `u_store/g_channel` register (in r08 and r09 alike), even with the wires beside every
+  changed cell rebuilt, and its fallback, a full reroute, takes about 107 minutes. So
+  `make signoff` stops there, and `make views`, which reads the release database and
+  its sign-off SPEF, has not run.
+* The RTL check finds 1,465 of 7,435 registers and 12 staging macro inputs whose next
+  state differs from the RTL. Equivalence proves the routed netlist equal to the
+  synthesised one, and gate simulation passes on both, so the difference lies between
+  the RTL and synthesis as the check reads them; the cause is not found.
+* The 242 clock network cells that are not LVT fail the project's Vt check until the
+  ECO stage swaps them.
+* Some 8,000 hold buffers, most of them in scan links, take about 5% of the cell area.
+  A chain order that follows the clock gates would need fewer.
 
-The four surviving mutants change nothing that a port can show, which the mutant tool
-could not prove in its time: a CSD stage clock gate whose enable is stuck on (the
-register reloads the value it holds), an inverted clock at a table clock gate
-(zero-delay simulation only), bit 277 of the decoder's entry word (the imaginary part of
-V[3][2], which is always zero because the last row of a Givens-coded V is real), and the
-reset term of a sequencer clock gate (the pipeline already advances once the output
-register is cleared).
+The five mutants that survived r09's draw change nothing that a port can show, by the
+reasoning given here, which the mutant tool could not prove in its time: a CSD stage
+clock gate whose enable is stuck on (the register reloads the value it holds), an
+inverted clock at a table clock gate (zero-delay simulation only), bit 277 of the
+decoder's entry word (the imaginary part of V[3][2], which is always zero because the
+last row of a Givens-coded V is real), the reset term of a sequencer clock gate (the
+pipeline already advances once the output register is cleared), and, new in this draw,
+`emit` stuck at 1 in the load condition of the decoder's `dec_entry` (the store reads
+`dec_entry` only while `dec_wr` is high, and every `dec_wr` comes with a fresh load from
+the same `out_group`, which changes only on a real emit).
 
 ## RTL freeze
 
@@ -124,11 +131,14 @@ run --early` on the placed database, the floorplan check and the Vt share check.
 clock trees, routing, finish and GDS, then the ECO stage, which extracts with `signoff`,
 repairs the routed database on those parasitics and writes `build/txbf/release.odb` and
 `release.gds`. It then runs `signoff run signoff/txbf.toml` on the release database and
-the project's own checks (`make checks check-final-floorplan`). It takes about four and
-a half hours at 8 threads, most of it in detailed routing.
+the project's own checks (`make checks check-final-floorplan`), the clock tree check on
+that run's SS and FF SPEF. To GDS it takes about two hours and forty minutes at 8
+threads (r09), 107 minutes of it in detailed routing; the ECO stage and sign-off add
+one to three hours.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, `make eco`, `make views` (GDS, LEF, netlist, SPEF, SDC and Liberty at SS,
-TT and FF in `build/views/`; written but not yet run), `make checks`, `make
+`make final`, `make eco`, `make views` (GDS, LEF, netlist, SDC, and SPEF and Liberty at
+SS, TT and FF in `build/views/`, from the release database and the SPEF of its sign-off
+run, one corner a session; not yet run, since no release database exists), `make checks`, `make
 report-slack` and `make picture`. Each stage saves its database under `build/txbf/`
 and reruns only when the content of its inputs changes.
