@@ -112,7 +112,7 @@ estimates. Every timing figure rests on the typical-only view of
      - 89,875
      - 11,887
    * - `r09_release_eco <r09_release_eco.rst>`__
-     - 0115218 (sign-off 1191ec2)
+     - 0115218 (sign-off b275194)
      - GDS; whole sign-off of the routed database; the ECO stopped again (DRT-1231)
      - -18.2 (sign-off, extracted)
      - -81.8

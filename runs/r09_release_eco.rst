@@ -244,6 +244,28 @@ routing, against 37.0 ps ahead on placement estimates: a routing shift of
 34 ps, near r08's 27.7 ps. The checks read sign-off's own SS and FF SPEF
 (``make check-clock-tree CLOCK_TREE_PARASITICS=...``).
 
+Second whole run
+----------------
+
+With the rewritten pending file, the bench fix and the crossing entry
+removed (commit b275194), ``signoff run signoff/txbf.toml -D
+database=6_final -j 13 --record`` ended:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1104 s
+   PASS  crossings    3 of 3 items passed, 212 s
+   PASS  power        4 of 4 items passed, 914 s
+   PASS  ir           2 of 2 items passed, 1201 s
+   OPEN  rtl          0 of 1 items passed, 398 s
+           error run: read_slang: yosys exited with -9: no output
+   SIGNOFF OPEN txbf (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The RTL check's reader was killed by the kernel for lack of memory (a CI
+run shared the machine at that time), so that check gave no figure in
+this run; the figures above come from the first run. Every other figure
+equalled the first run's.
+
 What this run decided
 ---------------------
 

@@ -18,9 +18,12 @@ and the logic above and beside it. Die 264.384 x 165.24 um.
 
 Not signed off. The block is routed to GDS at full size and the RTL is frozen (below).
 A whole sign-off run judged the routed database of run r09 (`6_final`, flow of commit
-0115218): SIGNOFF_VERDICT. It found no DRC, LVS, routing, placement, grid, macro,
-equivalence, structure, crossing, parasitics or gate-simulation error, measured power
-and IR drop for the first time, and the misses below. The ECO stage, which targets
+0115218) with the configuration of commit b275194: SIGNOFF OPEN, 24 checks passed, and
+rtl, slack, clocks and electrical open. It found no DRC, LVS, routing, placement, grid,
+macro, equivalence, structure, crossing, parasitics or gate-simulation error, measured
+power and IR drop for the first time, and the misses below. In that run the RTL check's
+reader was stopped by the kernel for lack of memory; its figures below come from the
+whole run before it on the same database (runs/r09). The ECO stage, which targets
 them, met its own timing targets on sign-off's parasitics but stopped in its detailed
 routing (DRT-1231, runs/r09), so no release database exists yet. Every open item
 stands in `signoff/pending` with its figure. The figures come from that run unless a
