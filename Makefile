@@ -35,7 +35,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/c
 SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
 
 
-.PHONY: all synth floorplan place cts route final eco views signoff ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts route final eco views signoff release ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
         check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -147,11 +147,21 @@ views: eco
 	done
 	ls -l $(VIEWS)
 
-# The sign-off run, then the project's own checks of what it does not measure
-signoff: eco
+# The sign-off run, then the project's own checks of what it does not measure.
+# make signoff judges the routed database of the flow (6_final); make release judges the ECO stage's
+# release database. Both run the own checks on the database that sign-off judged, with that run's SPEF.
+signoff: final
+	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES); status=$$?; \
+	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
+	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
+	  VT_DESIGN=$(BUILD)/6_final.odb SCAN_DESIGN=$(RESULTS)/6_final.v FINAL_DB=$(BUILD)/6_final.odb || status=1; \
+	exit $$status
+
+release: eco
 	signoff run signoff/txbf.toml -j $(NUM_CORES); status=$$?; \
 	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
-	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics || status=1; \
+	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
+	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb || status=1; \
 	exit $$status
 
 # CHECKS
@@ -179,9 +189,10 @@ check-floorplan:
 	TXBF_DB=$(BUILD)/placed.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 # The same targets on the final database, whose cells include the tree, repair buffers and antenna diodes
+FINAL_DB ?= $(BUILD)/release.odb
 check-final-floorplan:
-	@test -f $(BUILD)/release.odb || { echo "FAIL: no final database, run make eco"; exit 1; }
-	TXBF_DB=$(BUILD)/release.odb TXBF_FINAL=1 FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
+	@test -f $(FINAL_DB) || { echo "FAIL: no final database $(FINAL_DB), run make final or make eco"; exit 1; }
+	TXBF_DB=$(FINAL_DB) TXBF_FINAL=1 FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 check-floorplan-bad:
 	flow/expect_fail.sh tests/cases/floorplan_bad.expect -- \

@@ -66,7 +66,7 @@ Open, with the cause where it is known:
 * The ECO stage's detailed routing stops with DRT-1231 on a pin of an unchanged
   `u_store/g_channel` register (in r08 and r09 alike), even with the wires beside every
   changed cell rebuilt, and its fallback, a full reroute, takes about 107 minutes. So
-  `make signoff` stops there, and `make views`, which reads the release database and
+  `make release` stops there, and `make views`, which reads the release database and
   its sign-off SPEF, has not run.
 * The RTL check finds 1,465 of 7,435 registers and 12 staging macro inputs whose next
   state differs from the RTL. Equivalence proves the routed netlist equal to the
@@ -130,14 +130,17 @@ bench at every L from 3 to 8, the four-state reset check, every check on its bad
 then synthesis, floorplan and global placement with the placed-database checks, `signoff
 run --early` on the placed database, the floorplan check and the Vt share check.
 
-`make signoff` rebuilds the block from a clean checkout: synthesis, floorplan, placement,
-clock trees, routing, finish and GDS, then the ECO stage, which extracts with `signoff`,
-repairs the routed database on those parasitics and writes `build/txbf/release.odb` and
-`release.gds`. It then runs `signoff run signoff/txbf.toml` on the release database and
-the project's own checks (`make checks check-final-floorplan`), the clock tree check on
-that run's SS and FF SPEF. To GDS it takes about two hours and forty minutes at 8
-threads (r09), 107 minutes of it in detailed routing; the ECO stage and sign-off add
-one to three hours.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan,
+placement, clock trees, routing, finish and GDS), runs `signoff run signoff/txbf.toml -D
+database=6_final` on the routed database, then the project's own checks on the same
+database (`make checks check-final-floorplan`, the clock tree check on that run's SS and
+FF SPEF). To GDS it takes about two hours and forty minutes at 8 threads (r09), 107
+minutes of it in detailed routing, and sign-off about 35 minutes at 13 jobs. `make
+release` runs the ECO stage first, which extracts with `signoff`, repairs the routed
+database on those parasitics and writes `build/txbf/release.odb` and `release.gds`, and
+then judges that release database the same way; its routing stopped in r08 and r09
+(DRT-1231), so it has not yet run through. The steps of `make signoff` were run one by
+one in r09; the target as now written has not been run as a whole.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make eco`, `make views` (GDS, LEF, netlist, SDC, and SPEF and Liberty at
