@@ -93,3 +93,10 @@ max = 13
 [[goal]]
 figure = "bench_report_load_us"
 max = 10.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 264.384 x 165.24 um, 1.6:1, sized for 56% utilization of the routed block.
+[[goal]]
+figure = "die_area_um2"
+min = 43686.0
+max = 43688.0
