@@ -30,8 +30,8 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/setup.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/setup.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/scan_chains.tcl flow/scan_stitch.tcl flow/resize.tcl
+CTS_SCRIPTS = flow/setup.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock_network.tcl flow/scan_chains.tcl flow/clock.tcl
 SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
 
 
@@ -113,7 +113,7 @@ ECO_CLOCK_SLEW = 75
 eco: $(STAMPS)/eco.sha
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	$(STAGE) $@ $(BUILD)/release.gds $< flow/eco.tcl $(SDC) -- bash -c '\
+	$(STAGE) $@ $(BUILD)/release.gds $< flow/eco.tcl flow/clock_network.tcl $(SDC) -- bash -c '\
 	  signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_PARASITICS); \
 	  test -f $(ECO_PARASITICS)/parasitics/SS.spef -a -f $(ECO_PARASITICS)/parasitics/FF.spef && \
 	  mkdir -p $(ECO_RESULTS) && \

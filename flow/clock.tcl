@@ -1,4 +1,6 @@
 source $::env(TXBF_ROOT)/flow/setup.tcl
+source $::env(TXBF_ROOT)/flow/clock_network.tcl
+source $::env(TXBF_ROOT)/flow/scan_chains.tcl
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
@@ -64,6 +66,7 @@ dict for {name port_net} $::txbf_macro_clock {
     $name [$buffer getName] [[$leaf_driver getMaster] getName] [$branch getName] [$best getName] [txbf_um $best_distance]]
 }
 global_connect
+puts "clock: [txbf_lvt_clock_network {core_clk axi_clk}] clock network cells swapped to LVT"
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, which only exists once the tree is built,
@@ -113,6 +116,20 @@ for {set count 0} {$count < 24} {incr count} {
     -buffer_name axi_clk_delay_buf -net_name axi_clk_delay_net
   estimate_parasitics -placement
 }
+
+# FAR REGISTERS OF A LEAF
+lassign [txbf_split_far_leaves $::env(TXBF_CLOCK_SLEW)] split upsized
+puts "clock: $split leaves split, $upsized leaf drivers upsized"
+estimate_parasitics -placement
+
+# SCAN CHAINS IN LEAF ORDER
+# In r09, 3,154 of the 5,573 hold buffers after the tree sat on scan links between registers of different leaves.
+# The chains are stitched again, leaf by leaf, before hold repair.
+set domains [txbf_scan_domains]
+set core [txbf_split [txbf_leaf_order [dict get $domains core_clk]] 7]
+txbf_stitch [concat $core [list [txbf_leaf_order [dict get $domains axi_clk]]]]
+global_connect
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper

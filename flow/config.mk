@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TXBF_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TXBF_ROOT)/flow/detail_place.tcl
+export PRE_RESIZE_TCL = $(TXBF_ROOT)/flow/resize.tcl
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -66,6 +67,14 @@ export PRE_CTS_TCL = $(TXBF_ROOT)/flow/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXBF_ROOT)/flow/clock.tcl
 export HOLD_SLACK_MARGIN = 15
+# Register clock pin slew at SS on placement estimates, in ps, above which a leaf's far registers get a buffer of
+# their own. The specification's limit is 60 ps at TT on extracted parasitics.
+export TXBF_CLOCK_SLEW = 85
+
+# TIMING REPAIR
+# Setup is repaired to 30 ps over the constraint after the tree and again after global routing, because r09's worst
+# path lost 17.7 ps between global routing and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 30
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TXBF_ROOT)/flow/final.tcl

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TXBF_ROOT)/flow/setup.tcl
+source $::env(TXBF_ROOT)/flow/clock_network.tcl
 set block [ord::get_db_block]
 
 # NAMES
@@ -15,54 +16,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed instances renamed apart from nets"
 
-# LVT CLOCK NETWORK
-# The tree builder's dummy loads and the buffer that placement repair put on the core_clk port net take any
-# threshold voltage, while the clock network is LVT throughout. Each is swapped for its LVT twin, whose
-# footprint is the same, so no wire changes.
-proc txbf_lvt_clock_network {ports} {
-  set block [ord::get_db_block]
-  set swapped 0
-  set pending {}
-  foreach port $ports {
-    lappend pending [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-        continue
-      }
-      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        continue
-      }
-      if {[regexp {^(.*_ASAP7_75t_)(R|SL)$} $master -> stem flavor]} {
-        set twin [[ord::get_db] findMaster ${stem}L]
-        if {$twin eq "NULL"} {
-          error "no LVT twin of $master"
-        }
-        $inst swapMaster $twin
-        incr swapped
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  return $swapped
-}
 puts "eco: [txbf_lvt_clock_network {core_clk axi_clk}] clock network cells swapped to LVT"
 
 # The fillers leave before the parasitics are read, since an edit after that leaves them out of date.
@@ -113,76 +66,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # CLOCK LEAVES THAT REACH FAR REGISTERS
-# The tree builder put a few registers of the clock gates u_seq/s2_clk, u_seq/s3_clk and u_mapper/r_clk (the tone
-# index registers, about 90 um east of the rest of their gated group) on leaves with the group's near registers.
-# After the tree their clock pins read 128 ps of slew at SS on placement estimates, and r08's routed block had 38
-# register clock pins at 147 ps at TT, against the specification's 60 ps. On each leaf with a register clock pin over
-# TXBF_ECO_CLOCK_SLEW at SS, the registers farther from the driver than half the farthest one move to a buffer of their
-# own at their centroid. A leaf with no such far group gets its driver one size up instead.
-proc txbf_split_far_leaves {limit_ps} {
-  set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit_ps} {
-      set net [get_nets -of_objects $pin]
-      dict set leaves [get_full_name $net] $net
-    }
-  }
-  set split 0
-  set upsized 0
-  dict for {name sta_net} $leaves {
-    set net [sta::sta_to_db_net $sta_net]
-    set driver [txbf_driver $net]
-    if {$driver eq ""} {
-      error "eco: clock net $name has no driver"
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    set sinks {}
-    set farthest 0
-    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      lappend sinks [list $pin $x $y $distance]
-      set farthest [expr {max($farthest, $distance)}]
-    }
-    set far {}
-    set sx 0
-    set sy 0
-    foreach sink $sinks {
-      lassign $sink pin x y distance
-      if {$distance > $farthest / 2} {
-        lappend far $pin
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-    }
-    if {[llength $far] > 0 && [llength $far] < [llength $sinks] && $farthest > [txbf_dbu 40.0]} {
-      set cx [txbf_um [expr {$sx / [llength $far]}]]
-      set cy [txbf_um [expr {$sy / [llength $far]}]]
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location [list $cx $cy] \
-        -buffer_name clock_split_buf -net_name clock_split_net]
-      set new_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
-      $new_net setSigType CLOCK
-      puts [format "eco: %d of %d registers of %s, %.1f um from its driver, moved to %s at (%.1f, %.1f)" \
-        [llength $far] [llength $sinks] $name [txbf_um $farthest] [get_full_name $buffer] $cx $cy]
-      incr split
-    } else {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set bigger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
-      if {![dict exists $bigger $master]} {
-        puts "eco: clock leaf $name over the slew limit, driven by $master, which has no larger twin here"
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster [dict get $bigger $master]]
-      puts [format "eco: driver of %s, %d registers within %.1f um, from %s to %s" \
-        $name [llength $sinks] [txbf_um $farthest] $master [dict get $bigger $master]]
-      incr upsized
-    }
-  }
-  return [list $split $upsized]
-}
+# The tree step splits them already. Any leaf still over the threshold at SS on sign-off's parasitics is split here.
 lassign [txbf_split_far_leaves $::env(TXBF_ECO_CLOCK_SLEW)] split upsized
 puts "eco: $split clock leaves split, $upsized leaf drivers upsized"
 
@@ -231,44 +115,47 @@ dict for {name net} $nets {
 global_route -end_incremental
 puts "eco: [dict size $nets] nets rerouted"
 
-# NEIGHBOURS
-# Legalization puts new cells beside untouched ones, whose pins can lose every access point that the old
-# wires left them (DRT-1231, seen in r08). The wires of every net on a cell within 1 um of a changed cell are
-# rebuilt too.
-set reach [txbf_dbu 1.0]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area left bottom right top
-    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+# ROUTING AND FILL
+# The router can stop on a pin of an untouched cell that has lost every access point (DRT-1231, on a u_store
+# register in r08 and r09). The wires of every net on that cell are then removed, and routing starts again. After
+# three such stops every signal wire is rebuilt on the guides that global routing left.
+proc txbf_route_eco {} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return 1
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+      puts "eco: detailed routing stopped ($message)"
+      return 0
+    }
+    foreach {line pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "eco: no instance for pin $pin"
+        return 0
+      }
+      set cleared 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
-          incr neighbours
+          incr cleared
         }
       }
-      break
+      puts "eco: $pin had no access point, $cleared nets of [$inst getName] rerouted"
     }
   }
+  return 0
 }
-puts "eco: $neighbours more nets rerouted beside the changed cells"
 
-# ROUTING AND FILL
-# If the router still stops on a pin without an access point, every signal wire is rebuilt on the guides that
-# global routing left, which is slower but does not depend on which old wires block a pin.
 if {[llength $changed]} {
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
-    puts "eco: detailed routing stopped ($message); every signal wire is rebuilt on its guides"
+  if {![txbf_route_eco]} {
     set rebuilt 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
