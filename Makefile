@@ -247,6 +247,10 @@ report-slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=report_slack \
 	  TXBF_DB=$(CURDIR)/$(or $(DB),$(BUILD)/placed.odb)
 
+# Hold buffers of a database by capture pin, launch and clock leaf
+report-hold:
+	TXBF_DB=$(or $(DB),$(RESULTS)/4_cts.odb) openroad -exit -no_splash -threads 1 flow/report_hold.tcl
+
 # Layout picture for the README, with the macros and the cells of each unit in its own colour
 picture:
 	$(PYTHON_EXE) flow/picture.py $(or $(DB),$(BUILD)/6_final.odb) $(or $(PNG),runs/images/layout.png) \

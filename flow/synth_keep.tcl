@@ -4,9 +4,17 @@ foreach unit {txbf_axi txbf_regs txbf_ingest txbf_decoder txbf_seq txbf_store tx
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
 
-# REGISTER ARRAYS
-# Arrays of registers are mapped to flip-flops here, ahead of the coarse passes. Those would otherwise widen their
-# words (twelve words of 13 bits became three of 52) and rename the registers, so that no proof could pair them
-# with the RTL's.
+# REGISTER NAMES
+# Every register leaves synthesis under its RTL name, so that proofs against the RTL pair them. Arrays of registers
+# are mapped to flip-flops here, ahead of the coarse passes, which would widen their words (twelve words of 13 bits
+# became three of 52) and rename them. The sine tables are indexed shifts, which the coarse passes turn into ROMs
+# that absorb their address registers (the CSD phase and the decoder's angle); they become multiplexers here.
+# State machines keep the RTL's encoding.
 memory_collect
 memory_map
+opt_expr
+opt_clean
+wreduce
+peepopt
+bmuxmap
+setattr -set fsm_encoding {"none"} w:*
