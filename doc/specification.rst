@@ -707,7 +707,7 @@ may use SLVT cells (about 1,500 cells), which bring it to about 690 ps. Edge 9
 is next at about 17 ps, then the stall at about 42 ps and the lane products at
 about 49 ps. The product stage starts from registered digits and needs no SLVT
 cells on these estimates. The SLVT cap of 25% is about 20,700 cells of the
-82,802 synthesized.
+82,776 synthesized.
 
 Removing the channel registers no longer frees a spare edge. With the entry
 add behind them, it would put the RU map select, the add and the wire to the
@@ -802,6 +802,17 @@ so no chain crosses a clock and no lockup latch is needed. ``SDFH`` has an
 inverting output, so a chain may invert. In shift mode ``scan_en`` and
 ``scan_mode`` are high and both clock ports carry 100 MHz.
 
+Each ``scan_in`` and ``scan_out`` port has a ``BUFx2`` LVT buffer beside its
+pin, placed when the chains are first stitched, so that the port's wire and
+load never reach a chain's first or last flop. Once the clock tree is built
+the chains are stitched again in clock leaf order: the leaves in serpentine
+order of their flops' centroids, and the flops of each leaf in serpentine
+order, split into seven equal ``core_clk`` chains. A scan link between two
+flops of one leaf sees no skew, so it needs no hold buffer. In r09, where the
+chains followed placement alone, 3,154 of the 5,573 hold buffers after the
+tree sat on scan links between flops of different leaves (``make
+report-hold``).
+
 ``scan_mode`` selects the raw reset port in place of the synchronizer output,
 so the reset is controllable from the pins during test. ``scan_en`` drives the
 test enable of every clock gate. In the RTL the scan inputs are unused and the
@@ -858,18 +869,26 @@ leaf. Behind the gates ``u_seq/s2_clk``, ``u_seq/s3_clk`` and
 ``u_mapper/r_clk`` the tone index registers stand some 90 um east of the rest
 of their group, and six leaves reached from about x = 30 to x = 165 um: on
 placement estimates their far registers read 128 ps of clock slew at SS, and
-r08's sign-off found 38 register clock pins at 147 ps at TT against the limit
-of 60 ps. The ECO stage therefore reads the clock pin slew at SS on the
-extracted parasitics, and on each leaf over 75 ps moves the registers farther
-from the driver than half the farthest one to a ``BUFx4`` LVT buffer of their
-own at their centroid. A leaf without such a far group gets its driver one
-size up.
+r09's sign-off found 40 register clock pins at up to 141.9 ps at TT against
+the limit of 60 ps. After the tree, on each leaf with a register clock pin over
+85 ps at SS on placement estimates, the registers farther from the driver than
+half the farthest one move to a ``BUFx4`` LVT buffer of their own at their
+centroid. The buffer is fed from the branch that feeds the leaf's driver, so
+the moved registers keep the leaf's arrival. A leaf without such a far group
+gets its driver one size up. The ECO stage repeats the step on the extracted
+parasitics at 75 ps.
 
 The tree builder also adds dummy loads (``CKINVDC`` inverters) to balance
-branches, and placement repair put one buffer on the ``core_clk`` port net.
-Both take any threshold voltage. The ECO stage swaps every cell of the clock
-network for its LVT twin, which has the same footprint, before it repairs
-the routed block on its extracted parasitics.
+branches, and placement put one buffer on the ``core_clk`` port net. Both
+take any threshold voltage, so every cell of the clock network is swapped for
+its LVT twin, which has the same footprint, once the tree is built.
+
+Repair after placement buffers every net of more than 32 loads. In r09 one
+``BUFx10`` drove 102 loads of a CSD sine table from the phase registers, and
+the worst setup path at SS ran through it. Setup is repaired to 30 ps over
+the constraint after the tree and again after global routing, because the
+worst path of r09 lost 17.7 ps between global routing and sign-off's
+extraction.
 
 Floorplan
 =========
@@ -880,23 +899,32 @@ Cell count
 The first full synthesis of the design, at the flow settings with LVT and RVT
 cells, gave 86,501 cells in 10,885 um2, against the 50,000 cells planned, and
 set the outline below. The current RTL, with the stages of section Pipeline
-and latency, synthesizes to 82,802 cells in 10,577 um2.
+and latency, synthesizes to 82,776 cells in 10,587 um2 with 7,733 flip-flops
+(run r10).
 
-.. table:: Cells by unit after synthesis of the current RTL
+Synthesis keeps every register under its RTL name, so that sign-off's proofs
+against the RTL can pair them. Arrays of registers are mapped to flip-flops
+before the coarse passes, which would otherwise widen their words and rename
+them. The sine tables of the decoder and the CSD rotators are indexed shifts,
+which the coarse passes would turn into ROMs that absorb their address
+registers (the CSD phase and the decoder angle), so they are mapped to
+multiplexers first. State machines keep the RTL's encoding.
+
+.. table:: Cells by unit after synthesis of the current RTL (r10)
 
    ================= ======
    Unit              Cells
    ================= ======
-   ``txbf_decoder``  25,343
-   ``txbf_csd``      22,325
-   ``txbf_mapper``   13,062
-   ``txbf_seq``      6,882
+   ``txbf_decoder``  25,175
+   ``txbf_csd``      22,403
+   ``txbf_mapper``   13,345
+   ``txbf_seq``      6,838
    ``txbf_store``    5,806
-   ``txbf_ingest``   5,037
-   ``txbf_regs``     3,696
+   ``txbf_ingest``   5,026
+   ``txbf_regs``     3,532
    ``txbf_axi``      593
    other             58
-   total             82,802
+   total             82,776
    ================= ======
 
 The other cells are the clock gates, the reset synchronizers and the few
