@@ -104,8 +104,10 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 # then runs the flow's finish and GDS steps again. Sign-off judges its result.
 ECO_RESULTS = $(BUILD)/results/asap7/txbf/eco
 ECO_PARASITICS = build/signoff_parasitics
-ECO_SETUP_MARGIN = 20
-ECO_HOLD_MARGIN = 5
+# Its timer read the same worst setup slack as sign-off on r09's routed block (-18.2 ps), so the margins cover only
+# the nets that the round reroutes.
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 3
 # Register clock pin slew at SS, in ps, above which a clock leaf is split or its driver upsized. The specification's
 # limit is 60 ps at TT; the ECO reads only SS and FF, and the threshold leaves room for the slower cells at SS.
 ECO_CLOCK_SLEW = 75
