@@ -129,25 +129,68 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	  cp $(ECO_RESULTS)/6_final.gds $(BUILD)/release.gds'
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist with scan chains, parasitics, constraints with resolved port budgets, and Liberty at SS, TT and FF.
-# The parasitics are sign-off's own, one SPEF a corner, from the sign-off run of the release database.
+# GDS, abstract, netlist with its scan chains, SPEF, constraints with resolved port budgets, and Liberty at SS, TT
+# and FF, each read back before the target passes. Sign-off extracts the parasitics into a folder of their own,
+# which a later sign-off run does not empty. The inputs can be set on the command line to build the views of
+# another routed database.
 VIEWS = build/views
-SIGNOFF_OUT = build/signoff/txbf
+VIEWS_WORK = build/views_work
+VIEWS_DATABASE = release
+VIEWS_DB = $(BUILD)/$(VIEWS_DATABASE).odb
+VIEWS_GDS = $(BUILD)/$(VIEWS_DATABASE).gds
+VIEWS_NETLIST = $(ECO_RESULTS)/6_final.v
+VIEWS_PARASITICS = build/views_parasitics
+VIEWS_CORES = 4
+VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) run \
+  VIEW_DIR=$(abspath $(VIEWS)) VIEW_WORK=$(abspath $(VIEWS_WORK)) VIEW_DB=$(abspath $(VIEWS_DB))
+VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
+VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
+
+.PHONY: views-parasitics views-files views-bad
 
 views: eco
-	@mkdir -p $(VIEWS)
-	@for corner in SS TT FF; do test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
-	  { echo "FAIL views: no $(SIGNOFF_OUT)/parasitics/$$corner.spef, run make signoff"; exit 1; }; done
-	cp $(BUILD)/release.gds $(VIEWS)/txbf.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/txbf.v
-	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/txbf_$$corner.spef; done
+	$(MAKE) --no-print-directory views-parasitics
+	$(MAKE) --no-print-directory views-files
+
+# Sign-off writes SS, TT and FF. ASAP7 has one set of extraction rules, so the three hold the same parasitics.
+views-parasitics:
+	signoff run signoff/txbf.toml -D database=$(VIEWS_DATABASE) -j 2 --only parasitics --out $(VIEWS_PARASITICS)
+	@for corner in SS TT FF; do test -f $(VIEWS_PARASITICS)/parasitics/$$corner.spef || \
+	  { echo "FAIL views: no $(VIEWS_PARASITICS)/parasitics/$$corner.spef"; exit 1; }; done
+
+# sta reads the constraints through the flow's make as well, which gives it the platform's Liberty lists.
+views-files:
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(VIEWS_GDS) $(VIEWS)/txbf.gds
+	cp $(VIEWS_NETLIST) $(VIEWS)/txbf.v
 	for corner in ss tt ff; do \
-	  upper=$$(echo $$corner | tr a-z A-Z); \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DB=$(CURDIR)/$(BUILD)/release.odb \
-	    VIEW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$upper.spef || exit 1; \
+	  cp $(VIEWS_PARASITICS)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(VIEWS)/txbf_$$corner.spef; done
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+	$(PYTHON_EXE) flow/views_scan.py $(VIEWS)/txbf.v --out $(VIEWS)
+	for mode in func shift; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_MODE=$$mode \
+	    VIEW_PARASITICS=$(abspath $(VIEWS_PARASITICS))/parasitics || exit 1; \
+	  $(VIEWS_RUN) OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(CURDIR)/flow/views_sdc_check.tcl \
+	    RUN_LOG_NAME_STEM=views_sdc_check_$$mode VIEW_MODE=$$mode || exit 1; \
 	done
+	for corner in ss tt ff; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_SPEF=$(abspath $(VIEWS))/txbf_$$corner.spef || exit 1; \
+	done
+	$(PYTHON_EXE) flow/views_model_check.py --views $(VIEWS) --work $(VIEWS_WORK) --database $(VIEWS_DB) \
+	  --out $(VIEWS)/txbf_model_check.rst
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/views_check.py --pins $(VIEWS)/txbf_pins.tsv --lef $(VIEWS)/txbf.lef \
+	  --gds $(VIEWS)/txbf.gds --netlist $(VIEWS)/txbf.v --liberty $(VIEWS_LIBERTY) --sdc $(VIEWS_SDC) \
+	  --pin-map $(VIEWS)/txbf_pins.rst --work $(VIEWS_WORK)
 	ls -l $(VIEWS)
+
+# A small abstract and GDS whose pins disagree with their database
+views-bad:
+	rm -rf $(VIEWS_WORK)/bad && mkdir -p $(VIEWS_WORK)/bad
+	$(PYTHON_EXE) tests/cases/views_bad_gds.py $(VIEWS_WORK)/bad/txbf.gds
+	$(EXPECT_FAIL) tests/cases/views_bad.expect -- \
+	  env FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/views_check.py --pins tests/cases/views_bad_pins.tsv \
+	    --lef tests/cases/views_bad.lef --gds $(VIEWS_WORK)/bad/txbf.gds --work $(VIEWS_WORK)/bad
 
 # The sign-off run, then the project's own checks of what it does not measure.
 # make signoff judges the routed database of the flow (6_final); make release judges the ECO stage's

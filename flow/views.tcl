@@ -1,6 +1,5 @@
 # One corner per session, because with several corners loaded a view takes the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
-set out $::env(VIEW_DIR)
 switch $corner {
   ss {set libraries $::env(SLOW_LIB_FILES)}
   tt {set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]}
@@ -11,21 +10,47 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(VIEW_DB)
-read_spef $::env(VIEW_SPEF)
 
 # FUNCTIONAL CONSTRAINTS
-# Scan enable is held low here, as in the SoC's functional mode.
-unset -nocomplain ::env(TXBF_SCAN_FREE)
+# The driver is left out, because write_timing_model would count the clock port's driver into every arc.
 set ::env(TXBF_VIEWS) 1
+unset -nocomplain ::env(TXBF_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
 set_propagated_clock [all_clocks]
+# The SoC drives scan_en from its test controller, so the model gives it setup and hold like any other input.
+unset_case_analysis [get_ports scan_en]
 
-# VIEWS
-write_timing_model -library_name txbf_$corner $out/txbf_$corner.lib
-if {$corner eq "tt"} {
-  write_abstract_lef -bloat_occupied_layers $out/txbf.lef
-  write_sdc -no_timestamp $out/txbf_func.sdc
-  read_sdc $::env(TXBF_ROOT)/constraints/txbf_shift.sdc
-  write_sdc -no_timestamp $out/txbf_shift.sdc
+# TIMING MODEL
+# The timer keeps each net's reduced model from the parasitics, which a later set_load does not reach.
+# write_timing_model sets the port loads aside, so the parasitics are read with the loads already cleared.
+set_load 0 [all_outputs]
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name txbf_$corner $::env(VIEW_DIR)/txbf_$corner.lib
+
+# FLAT TIMING OF THE PORT PATHS
+# The same paths at the specification's port load of 10 fF. A few are also reported with the derates, which the
+# model leaves out.
+set_load 10 [all_outputs]
+read_spef $::env(VIEW_SPEF)
+
+set report $::env(VIEW_WORK)/flat_${corner}_with.json
+file delete $report
+foreach port {tone_data[0] tone_valid fb_data[0] chain_ready s_axi_wdata[0] scan_en scan_in[7]} {
+  report_checks -from [get_ports $port] -path_delay max -format json >> $report
+  report_checks -from [get_ports $port] -path_delay min -format json >> $report
+}
+foreach port {tone_ready fb_ready chain_data[0] chain_valid s_axi_rdata[0] scan_out[7]} {
+  report_checks -to [get_ports $port] -path_delay max -format json >> $report
+}
+
+unset_timing_derate
+set report $::env(VIEW_WORK)/flat_${corner}_without.json
+file delete $report
+foreach port [all_inputs -no_clocks] {
+  report_checks -from $port -path_delay max -format json >> $report
+  report_checks -from $port -path_delay min -format json >> $report
+}
+foreach port [all_outputs] {
+  report_checks -to $port -path_delay max -format json >> $report
 }

@@ -1,0 +1,392 @@
+=================================
+Coelacanth-TXBF integration notes
+=================================
+
+``txbf`` is a flat ASAP7 hard block of 264.384 x 165.24 um with eight
+``fakeram_256x128`` macros inside. It steers the tones of one 4x4 radio, so
+the access-point SoC carries three instances, one for each radio, all built
+from the same views. Its function, ports and registers are given in the
+specification (Coelacanth-TXBF specification) and the interface document
+(Coelacanth-TXBF interface). These notes give what the SoC team needs to
+place, connect, time and test the block.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views`` from the release database
+(``build/txbf/release.odb``), after ``make release``. It runs sign-off's own
+extraction into ``build/views_parasitics``, a folder that later sign-off runs
+leave alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``txbf.gds``
+     - layout of the block with the kit's cells merged, and the eight ``fakeram_256x128`` cells empty, because the kit ships the macro as an abstract and a timing view only
+   * - ``txbf.lef``
+     - abstract: outline, signal pins as placed, supply pins on M9, obstructions
+   * - ``txbf.v``
+     - flat netlist of the routed block with its scan chains
+   * - ``txbf_scan.rst``, ``txbf_scan_order.tsv``
+     - the chains, their clocks, ports, lengths and shift order, written from the netlist
+   * - ``txbf_ss.lib``, ``txbf_tt.lib``, ``txbf_ff.lib``
+     - timing models of the routed block, one corner each, with the macros on their typical view at every corner (see Estimates)
+   * - ``txbf_ss.spef``, ``txbf_tt.spef``, ``txbf_ff.spef``
+     - extracted parasitics of the routed block
+   * - ``txbf_func.sdc``, ``txbf_shift.sdc``
+     - sign-off constraints of the functional and the shift mode, with every value resolved
+   * - ``txbf_pins.tsv``, ``txbf_pins.rst``
+     - every pin shape of the database, and the pin map below
+   * - ``txbf_clock_crossing.tsv``
+     - worst slack of the paths between the two clocks at each corner
+   * - ``txbf_model_check.rst``
+     - the timing models against flat timing of the same database
+
+Before the target passes, it reads every view back:
+
+* The LEF is read in OpenROAD and in KLayout, and the GDS in KLayout. Every
+  pin must have the name, layer and position that the database gives it, the
+  outline must be the die, M1 to M7 must be blocked over the whole die, and M8
+  and M9 must not be.
+* The netlist must have the database's ports, and each Liberty file a setup
+  and a hold arc at every input and a clock-to-output arc at every output,
+  with the exceptions listed under Timing at the ports.
+* ``sta`` reads each SDC with the netlist and the SS parasitics alone, and
+  must find the same worst setup and hold slack as the sign-off constraints
+  on the same database.
+* The setup and hold arcs of the models must lie within 2 ps of flat timing
+  at every port.
+
+No release database exists yet (see Status). We have built and checked the
+views only from the routed database of run r09 (``6_final``), as described in
+runs/views_model_check.rst.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Port
+     - Period
+     - Requirement
+   * - ``core_clk``
+     - 941 ps
+     - 1.0625 GHz from the SoC's core clock source
+   * - ``axi_clk``
+     - 1882 ps
+     - the same source divided by two, with each rising edge on a rising edge of ``core_clk``
+
+The two clocks are synchronous, and no synchronizer sits between them inside
+the block. Paths between them are timed as ordinary paths of one ``core_clk``
+cycle in both directions. The block's sign-off takes both clock pins as ideal
+and in phase, so any skew between the rising edges of ``axi_clk`` and
+``core_clk`` at the block's pins comes straight out of the slack of those
+paths. We therefore ask for the following.
+
+* Divide ``axi_clk`` once, outside the block, and feed all three instances and
+  the AXI master that talks to them from that one divided clock. The AXI ports
+  are timed against ``axi_clk`` at the block's pin, so the master must run on
+  the same clock, not on a copy divided elsewhere.
+* Balance the SoC's trees so that the two clocks reach each instance's pins in
+  phase. ``txbf_clock_crossing.tsv`` gives the slack that the paths between
+  the clocks leave for skew at each corner.
+* In r09 ``axi_clk`` could arrive at most 51.2 ps before ``core_clk`` (hold
+  from ``axi_clk`` into ``core_clk`` at FF) and not at all after it, because
+  the setup of the paths from ``axi_clk`` into ``core_clk`` missed by 13.8 ps
+  at SS. With that miss closed, the hold from ``core_clk`` into ``axi_clk``
+  at FF still limits ``axi_clk`` to 37.9 ps after ``core_clk``. The figures
+  of each corner are in runs/views_model_check.rst.
+
+Inside the block each clock has its own tree, and the two trees are balanced
+to each other. The insertion delay of each tree is in the timing models, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins, and the
+SoC's clock tree should allow for it. The figures of the latest run are in the
+README's status table.
+
+In shift mode the tester drives both clock ports at 100 MHz in phase, and the
+two clocks are independent (``txbf_shift.sdc``).
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, which the SoC may assert and
+release at any time relative to the clock. The block synchronizes both edges
+itself with a two-flop ``txbf_reset_sync`` of plain flip-flops in the domain
+of the reset, and every register resets synchronously from there. ASAP7 scan
+flops have no asynchronous reset, so nothing in the block resets without a
+clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Port
+     - Domain
+     - Requirement
+   * - ``core_rst_n``
+     - ``core_clk``
+     - low for at least four ``core_clk`` cycles with ``core_clk`` running
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - low for at least four ``axi_clk`` cycles with ``axi_clk`` running
+
+* The synchronizer output asserts at the second rising edge of the domain's
+  clock after the pin falls, and deasserts at the second after it rises. The
+  edges at which each port stops and starts taking transfers are given in the
+  interface document, section Resets.
+* At power-up both clocks must run while both resets are low. The resets may
+  be released in either order.
+* Either domain may be reset alone, in the middle of traffic. What each reset
+  does alone is given in the specification, sections Core reset alone and AXI
+  reset alone. An AXI reset alone leaves the core streams running.
+* The path from each reset pin to its synchronizer is bounded to one period of
+  its clock and has no hold requirement. The timing models therefore give the
+  reset pins a setup arc only.
+* With ``scan_mode`` high the two synchronizer stages are bypassed, and each
+  reset pin drives its domain's first reset tap directly.
+
+
+Pins
+====
+
+All signal pins lie on the die edge, as placed by the flow: the stream inputs
+on the west edge on M4, the chain outputs on the east edge on M4, and AXI,
+clocks, resets and test on the north edge on M5. Each pin is 24 nm wide and
+84 nm deep, on its track at the die edge. The table below was written by
+``flow/views_check.py`` from the routed database of run r09 (``6_final``).
+``make views`` writes it again as ``txbf_pins.rst`` for the database that it
+builds from, and ``txbf_pins.tsv`` gives every pin shape. Positions are pin
+centres along the edge in um, y on the west and east edges and x on the north
+edge, from the lower left corner of the die.
+
+================== ========= ========= ===== =========================================
+Port               Direction Edge      Layer Position along the edge (um)
+================== ========= ========= ===== =========================================
+scan_out[7:0]      output    north     M5    5.484 to 35.436
+s_axi_rdata[31:0]  output    north     M5    161.580 to 177.612
+s_axi_araddr[15:0] input     north     M5    177.804 to 263.532
+s_axi_awaddr[15:0] input     north     M5    179.052 to 263.340
+core_rst_n         input     north     M5    180.876
+axi_rst_n          input     north     M5    180.972
+scan_mode          input     north     M5    181.644
+s_axi_rready       input     north     M5    194.220
+s_axi_rvalid       output    north     M5    194.508
+s_axi_arvalid      input     north     M5    195.180
+s_axi_arready      output    north     M5    197.004
+s_axi_rresp[1:0]   output    north     M5    197.484 to 198.252
+s_axi_bresp[1:0]   output    north     M5    198.060 to 199.020
+s_axi_bready       input     north     M5    200.844
+s_axi_bvalid       output    north     M5    201.036
+s_axi_awvalid      input     north     M5    206.220
+s_axi_awready      output    north     M5    206.700
+s_axi_wvalid       input     north     M5    207.660
+s_axi_wready       output    north     M5    207.756
+axi_clk            input     north     M5    244.332
+s_axi_wdata[31:0]  input     north     M5    244.812 to 252.684
+s_axi_wstrb[3:0]   input     north     M5    247.596 to 248.844
+core_clk           input     north     M5    260.940
+scan_en            input     north     M5    261.516
+scan_in[7:0]       input     north     M5    262.476 to 263.148
+fb_data[63:0]      input     west      M4    51.468 to 66.636
+fb_ready           output    west      M4    64.716
+fb_last            input     west      M4    64.812
+fb_valid           input     west      M4    64.908
+fb_first           input     west      M4    65.964
+tone_valid         input     west      M4    100.332
+tone_index[10:0]   input     west      M4    101.388 to 103.788
+tone_ready         output    west      M4    103.308
+tone_data[95:0]    input     west      M4    115.308 to 132.588
+chain_valid        output    east      M4    124.812
+chain_ready        input     east      M4    125.004
+chain_data[111:0]  output    east      M4    133.548 to 162.540
+VDD                power     whole die M9    12 straps 1.6 um wide, x = 11.36 + 21.6 k
+VSS                ground    whole die M9    12 straps 1.6 um wide, x = 8.16 + 21.6 k
+================== ========= ========= ===== =========================================
+
+The south edge has no pins. It faces the macro row inside the block.
+
+
+Placement and routing over the block
+====================================
+
+The abstract blocks M1 to M7 over the whole die. The SoC may route over the
+block on M8 and M9 only, where the block's power grid leaves room:
+
+* M8 carries the block's horizontal straps in pairs, 1.6 um wide with 1.6 um
+  between them, a pair every 21.6 um from y = 5.36 um. About 16.8 um is free
+  between pairs.
+* M9 carries the vertical straps, which are also the supply pins, in pairs
+  every 21.6 um from x = 7.36 um, with the same 16.8 um free between pairs.
+
+The abstract gives these straps as obstructions, merged pair by pair. The
+block has no halo of its own. Its rows stop 2.16 um inside the die on every
+side, and the west edge carries 177 pins on M4 within 81 um, so the SoC should
+leave routing room along the west, east and north edges. The abstract
+declares no symmetry, so each instance is placed as drawn.
+
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on M9: twelve straps each, 1.6 um wide, at a
+pitch of 21.6 um, running the full height of the die and ending on the north
+and south edges. ``VDD`` straps are centred at x = 11.36 + 21.6 k um and
+``VSS`` straps at x = 8.16 + 21.6 k um for k = 0 to 11. Below them the block's
+grid has M8 straps at the same pitch, sparse M7 straps, M5 and M6 straps at
+5.4 um and M1 and M2 rails. The specification gives the grid in section Power
+grid.
+
+The supply limit of 3% per rail (18.9 mV at 0.63 V) covers the drop from the
+SoC's bumps to the cells, and the drops of the two levels add. We take 1.0%
+per rail (6.3 mV) as the block's share, which leaves 2.0% (12.6 mV) for the
+SoC's grid down to the block's M9 pins.
+
+* Sign-off of r09 measured 0.78% (5.5 mV) on ``VDD`` and 0.86% (6.0 mV) on
+  ``VSS`` inside the block, fed at every M9 strap over its whole length. These
+  figures are estimates, because the macros' power comes from their Liberty
+  (1.5 mW each is assumed).
+* The SoC should therefore hold every strap of both rails at its supply, best
+  by M9 straps or bumps over each strap, not only at its ends.
+
+Power at TT on the workload bench is in the README's status table.
+
+
+Timing at the ports
+===================
+
+Every input is captured by a register at the port and every output comes
+straight from a register, so no port path passes through a macro. The block
+was closed against these outside shares of the cycle, which apply to inputs
+and outputs alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Ports
+     - Clock
+     - Outside share
+     - Side
+   * - ``tone_*``
+     - ``core_clk``
+     - 376 ps
+     - west, encoder beside the block
+   * - ``fb_*``
+     - ``core_clk``
+     - 470 ps
+     - west, from the MAC
+   * - ``chain_*``
+     - ``core_clk``
+     - 423 ps
+     - east, IFFT buffers
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1035 ps
+     - north, AXI interconnect
+   * - ``scan_*``
+     - both
+     - 40% of the period
+     - north, test controller
+
+The shares count from the mean clock arrival at the block's registers, with
+setup uncertainty of 28 ps on ``core_clk`` and 56 ps on ``axi_clk``, 8 ps of
+hold uncertainty, 5% OCV, a ``BUFx4_ASAP7_75t_R`` driving every input and a
+load of 10 fF on every output. ``txbf_func.sdc`` gives them as numbers, each
+with a ``-reference_pin`` on the register whose clock arrival lies nearest the
+mean at all three corners, and declares ``axi_clk`` as ``core_clk`` divided by
+two. ``sta`` reads it alone, with warning 1062 because the divider lies
+outside the block.
+
+The timing models give each input a setup and a hold arc and each output a
+clock-to-output arc, against the clock at the block's pin. They are written
+without the input driver and without the derates, so the SoC applies its own
+drivers and OCV. The following ports differ:
+
+* ``core_rst_n`` and ``axi_rst_n`` have a setup arc only (see Resets).
+* ``scan_mode`` has no arc, because it is held by case analysis in every mode.
+* ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no arc, because the
+  block ignores them (interface, section Registers).
+* ``scan_en`` has setup and hold arcs, but its buffer chain inside the block
+  took about 3 ns at SS in r09, so scan capture runs at the shift clock.
+* ``VDD`` and ``VSS`` appear as plain pins without arcs.
+
+The clock-to-output arcs follow the port buffer alone and leave out the wire
+from the buffer to the pin, which the SoC's load slows too. In r09 they were
+0.7 to 40.2 ps short of flat timing at 10 fF, most at ``scan_out[2]`` at SS,
+and 25.5 ps at ``chain_data[0]``, whose buffer stands 55 um from its pin.
+Setup and hold agreed with flat timing within 0.9 ps at every input and
+corner. The SoC should time the boundary paths flat, with the netlist and
+SPEF, or allow that much on the outputs. The comparison is in
+runs/views_model_check.rst, and ``txbf_model_check.rst`` repeats it for the
+database that the views come from.
+
+
+Estimates
+=========
+
+These figures rest on models rather than on the layout alone, and the
+documents mark them as estimates:
+
+* ``fakeram_256x128`` has only a typical timing view. Sign-off uses it at
+  every corner with 10% more derate, so the block's internal slack on paths
+  through a macro is an estimate at SS and FF. The port arcs of the timing
+  models do not pass through a macro.
+* Power and IR drop take the macros' power from their Liberty, with 1.5 mW
+  assumed for each macro.
+* The parasitics are those of ASAP7's one set of extraction rules. Sign-off
+  writes the same SPEF for SS, TT and FF, and only the cells' corners differ.
+
+
+Scan
+====
+
+The block has eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain
+7 the ``axi_clk`` flops, so no chain crosses between clocks. In r09 the core
+chains held 1,085 or 1,086 flops and the AXI chain 161. ``txbf_scan.rst``
+gives the chains of the database that the views come from, and
+``txbf_scan_order.tsv`` gives every flop in shift order with its inversion.
+
+* Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 100 MHz in
+  phase. ``scan_en`` is also the test enable of every clock gate.
+* Capture with ``scan_en`` low and ``scan_mode`` still high, which takes the
+  reset synchronizers out of the reset paths.
+* In functional mode hold ``scan_en`` and ``scan_mode`` low.
+* Every ``SDFHx1`` passes its bit on inverted, so a chain can invert.
+  ``txbf_scan.rst`` says which chains do.
+
+``txbf_shift.sdc`` gives the shift-mode constraints, with 40% of the 10 ns
+period outside on every port.
+
+
+Reference model and vectors
+===========================
+
+The model and its vectors are described in the reference model document
+(Coelacanth-TXBF reference model). For the SoC team:
+
+* ``make model`` runs the model's self-tests and its floating-point check,
+  writes every vector again and compares it with ``tests/cases``.
+* ``python3 model/txbf_model.py tone DATA K ENTRY`` gives the ``chain_data`` of
+  one tone, and ``decode`` the store word of one staging record.
+* The vectors of each bench run are ``tests/cases/NAME_KIND.hex``, with the
+  feedback beats, the register script, the tones and the expected chain
+  samples, as given in that document's section Vectors. An SoC test of one
+  instance can replay them at the block's ports.
+
+
+Status
+======
+
+The block is not signed off. The README's status section gives the current
+figures against each target and the open items, and ``signoff/pending`` lists
+each miss with its figure. The views will be built from the release database
+once ``make release`` has run, and runs/views_model_check.rst will then be
+repeated on that database.
