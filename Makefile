@@ -195,15 +195,18 @@ views-bad:
 # The sign-off run, then the project's own checks of what it does not measure.
 # make signoff judges the routed database of the flow (6_final); make release judges the ECO stage's
 # release database. Both run the own checks on the database that sign-off judged, with that run's SPEF.
+# Each whole run adds its figures to runs/signoff.csv.
+SIGNOFF_RECORD = --record
+
 signoff: final
-	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
 	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
 	  VT_DESIGN=$(BUILD)/6_final.odb SCAN_DESIGN=$(RESULTS)/6_final.v FINAL_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
 release: eco
-	signoff run signoff/txbf.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/txbf.toml -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
 	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
 	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb || status=1; \
