@@ -249,8 +249,8 @@ SoC's bumps to the cells, and the drops of the two levels add. We take 1.0%
 per rail (6.3 mV) as the block's share, which leaves 2.0% (12.6 mV) for the
 SoC's grid down to the block's M9 pins.
 
-* Sign-off of r09 measured 0.78% (5.5 mV) on ``VDD`` and 0.86% (6.0 mV) on
-  ``VSS`` inside the block, fed at every M9 strap over its whole length. These
+* Sign-off of r10 measured 0.88% (6.1 mV) on ``VDD`` and 0.90% (6.3 mV) on
+  ``VSS`` inside the block (r09: 0.78% and 0.86%), fed at every M9 strap over its whole length. These
   figures are estimates, because the macros' power comes from their Liberty
   (1.5 mW each is assumed).
 * The SoC should therefore hold every strap of both rails at its supply, best

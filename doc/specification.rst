@@ -883,6 +883,14 @@ branches, and placement put one buffer on the ``core_clk`` port net. Both
 take any threshold voltage, so every cell of the clock network is swapped for
 its LVT twin, which has the same footprint, once the tree is built.
 
+The ``core_clk`` tree aims at 60 ps of skew at SS over the registers. The
+tightest stage (edge 12, section Pipeline and latency) takes about 814 ps
+of the period with LVT cells, the setup uncertainty 28 ps and 5% OCV on the
+stage about 40 ps, which leaves about 60 ps between launch and capture
+clocks. The tree builder balances the branches behind clock gates against
+the free ones only coarsely, so r10's tree reached 100.4 ps at SS and
+71.9 ps at FF (runs/r10).
+
 Repair after placement buffers every net of more than 32 loads. In r09 one
 ``BUFx10`` drove 102 loads of a CSD sine table from the phase registers, and
 the worst setup path at SS ran through it. Setup is repaired to 30 ps over

@@ -122,6 +122,29 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 89,799
      - 11,882
+   * - `r10_closure <r10_closure.rst>`__
+     - 9311127 (sign-off 2524a65)
+     - GDS; whole sign-off of the routed database: setup, hold and RTL match met, clock and gate-enable slew open
+     - +1.5 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +27.0 at SS, +5.5 at FF
+     - 0
+     - 0
+     - 87,501
+     - 11,725
+   * - `views_model_check <views_model_check.rst>`__
+     - 01bacc1
+     - hand-off views of r09's routed database, timing models against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The bench figures of each landing are in ``bench_figures.csv``, written by
-``make check-bench-figures``.
+``make check-bench-figures``, and ``bench_figures.rst`` sets those of the RTL
+bench beside those of sign-off's gate simulation.

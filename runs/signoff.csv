@@ -4,16 +4,16 @@ txbf,bench_report_load_us,8.462
 txbf,bench_tone_rate_mtps,265.7
 txbf,bench_workload_end_ns,17459.8
 txbf,bench_workload_start_ns,9742.6
-txbf,cell_area_um2,11882.1
+txbf,cell_area_um2,11724.6
 txbf,core_area_um2,41849.5
 txbf,die_area_um2,43686.8
 txbf,excepted_endpoints,1228
 txbf,exceptions,12
-txbf,hold_slack_ns,-0.001921
+txbf,hold_slack_ns,0.005463
 txbf,max_delays_ns,12.823
 txbf,period_ns,0.941
-txbf,power_mw,59.9755
-txbf,setup_slack_ns,-0.018222
-txbf,synth_cells,83048
-txbf,timed_endpoints,33536
-txbf,wire_length_um,520406
+txbf,power_mw,59.7554
+txbf,setup_slack_ns,0.001502
+txbf,synth_cells,82776
+txbf,timed_endpoints,33432
+txbf,wire_length_um,519531
