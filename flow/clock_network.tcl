@@ -52,9 +52,10 @@ proc txbf_lvt_clock_network {ports} {
 # index registers, about 90 um east of the rest of their gated group) on leaves with the group's near registers.
 # After the tree their clock pins read 128 ps of slew at SS on placement estimates, and r09's routed block had 40
 # register clock pins at up to 141.9 ps at TT, against the specification's 60 ps. On each leaf with a register clock
-# pin over the limit at SS, the registers farther from the driver than half the farthest one move to a buffer of their
-# own at their centroid, a twin of the leaf's driver on the same branch, so that they keep the leaf's arrival. A leaf
-# with no such far group gets its driver one size up instead.
+# pin over the limit at SS, the registers are grouped by place, and every group but the one nearest the driver that
+# reaches farther than 40 um moves to a buffer of its own at its centroid, a twin of the leaf's driver on the same
+# branch, so that it keeps the leaf's arrival. In r10 a single twin took the far registers on both sides of a driver,
+# and its net still spanned 146 um. A leaf with no such group gets its driver one size up instead.
 proc txbf_split_far_leaves {limit_ps} {
   set leaves [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -81,18 +82,64 @@ proc txbf_split_far_leaves {limit_ps} {
       lappend sinks [list $pin $x $y $distance]
       set farthest [expr {max($farthest, $distance)}]
     }
-    set far {}
-    set sx 0
-    set sy 0
-    foreach sink $sinks {
-      lassign $sink pin x y distance
-      if {$distance > $farthest / 2} {
-        lappend far $pin
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    # Groups of registers closer than 25 um to each other, by single linkage
+    set count [llength $sinks]
+    set group [lrepeat $count -1]
+    set groups 0
+    for {set seed 0} {$seed < $count} {incr seed} {
+      if {[lindex $group $seed] >= 0} {
+        continue
+      }
+      lset group $seed $groups
+      set pending [list $seed]
+      while {[llength $pending]} {
+        set index [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lassign [lindex $sinks $index] pin x y
+        for {set other 0} {$other < $count} {incr other} {
+          if {[lindex $group $other] >= 0} {
+            continue
+          }
+          lassign [lindex $sinks $other] pin2 x2 y2
+          if {abs($x - $x2) + abs($y - $y2) <= [txbf_dbu 25.0]} {
+            lset group $other $groups
+            lappend pending $other
+          }
+        }
+      }
+      incr groups
+    }
+
+    # The group nearest the driver stays. Every other group that reaches farther than 40 um gets a twin of its own.
+    set nearest ""
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [lindex $sinks $index 3]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [lindex $group $index]
+        set nearest_distance $distance
       }
     }
-    if {[llength $far] > 0 && [llength $far] < [llength $sinks] && $farthest > [txbf_dbu 40.0]} {
+    set moved 0
+    for {set current 0} {$current < $groups} {incr current} {
+      if {$current == $nearest} {
+        continue
+      }
+      set far {}
+      set sx 0
+      set sy 0
+      set reach 0
+      for {set index 0} {$index < $count} {incr index} {
+        if {[lindex $group $index] == $current} {
+          lassign [lindex $sinks $index] pin x y distance
+          lappend far $pin
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          set reach [expr {max($reach, $distance)}]
+        }
+      }
+      if {$reach <= [txbf_dbu 40.0]} {
+        continue
+      }
       set cx [expr {$sx / [llength $far]}]
       set cy [expr {$sy / [llength $far]}]
       set block [ord::get_db_block]
@@ -112,8 +159,11 @@ proc txbf_split_far_leaves {limit_ps} {
       }
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
-      puts [format "clock: %d of %d registers of %s, %.1f um from its driver, moved to %s at (%.1f, %.1f)" \
-        [llength $far] [llength $sinks] $name [txbf_um $farthest] [$buffer getName] [txbf_um $cx] [txbf_um $cy]]
+      puts [format "clock: %d of %d registers of %s, up to %.1f um from its driver, moved to %s at (%.1f, %.1f)" \
+        [llength $far] $count $name [txbf_um $reach] [$buffer getName] [txbf_um $cx] [txbf_um $cy]]
+      incr moved
+    }
+    if {$moved} {
       incr split
     } else {
       set inst [$driver getInst]

@@ -60,6 +60,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TXBF_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TXBF_ROOT)/flow/detail_place.tcl
 export PRE_RESIZE_TCL = $(TXBF_ROOT)/flow/resize.tcl
+# Repair takes slew to 20% under the limit, because estimates read some nets well under what extraction finds: in r10
+# the net into the enables of the three u_store host clock gates read 304 ps on placement estimates and 371 ps in
+# sign-off, against 320 ps.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

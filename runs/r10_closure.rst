@@ -261,7 +261,14 @@ What this run decided
   round repairs what sign-off's parasitics show.
 * The leaf-order chains cut the hold buffers after the tree from 5,573 to
   1,942 and their area from 406 to 142 um2.
-* Next run: cluster the far registers of a split leaf, repair the slew of the
-  ``u_store`` gate enables, and balance the branches that feed the macro
-  clock buffers. Then ``make release``, whose ECO round and its DRT-1231
-  handling have not yet run on a routed block.
+* After this run the split groups a leaf's registers by place (single
+  linkage within 25 um) and gives every far group its own twin. Tried on this
+  run's placement after a fresh tree, the two split leaves gave four groups,
+  none wider than 20 um; the slew that the test read back did not change
+  after the edit, so the effect on clock slew is not measured yet.
+* After this run repair takes slew to 20% under the limit (``SLEW_MARGIN``).
+  On placement estimates of this run's globally routed database the
+  ``u_store`` gate enables read 304 ps, against 371 ps in sign-off.
+* Next run: both of the above through a full flow, balance the branches that
+  feed the macro clock buffers, then ``make release``, whose ECO round and its
+  DRT-1231 handling have not yet run on a routed block.
