@@ -57,11 +57,14 @@ Open, with the cause where it is known:
 * Clock slew at TT reaches 93.2 ps at 28 register clock pins, worst behind
   `u_seq/s3_clk`. The tree step moves the far registers of a leaf to a twin of its
   driver, but on two leaves the far registers stood on both sides of the driver, and
-  both groups went to one twin whose net still spans 146 um. The split must cluster the
-  far registers by place (runs/r10).
+  both groups went to one twin whose net still spans 146 um. Since commit 3d69cc0 the
+  split groups the registers by place and gives each far group a twin of its own; that
+  has not been through a full run (runs/r10).
 * Slew at SS reaches 370.7 ps at the enables of the three `u_store` host clock gates,
-  which one `NAND2x1` drives across 75 um. Neither repair after placement nor after
-  global routing took the net; the ECO round's `repair_design` is to fix it.
+  which one `NAND2x1` drives across 75 um. Placement estimates read the net at 304 ps,
+  so no repair took it. Since commit 3d69cc0 repair takes slew to 20% under the limit;
+  that has not been through a full run, and the ECO round's `repair_design` would also
+  fix it.
 * Setup at SS holds by 1.5 ps only. Global routing repaired to a 30 ps margin, and the
   new worst path lost about 29 ps to sign-off's extraction.
 * Skew of `core_clk` is 100.4 ps at SS against the aim of 60 ps derived in the
