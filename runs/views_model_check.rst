@@ -223,11 +223,72 @@ pins comes out of:
      - +37.9
      - +51.2
 
+Views of r10's routed database
+------------------------------
+
+``make views-parasitics VIEWS_DATABASE=6_final`` and ``make views-files
+VIEWS_DATABASE=6_final VIEWS_NETLIST=build/txbf/results/asap7/txbf/base/6_final.v``
+at commit 3d69cc0 built the views of r10's ``6_final`` in about 28 minutes and
+read every one back.
+
+.. code-block:: text
+
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_tt.lib, txbf_ff.lib, txbf_func.sdc, txbf_shift.sdc)
+
+.. list-table:: Views of r10's ``6_final``
+   :header-rows: 1
+
+   * - View
+     - Size
+   * - ``txbf.gds``
+     - 126.0 MB
+   * - ``txbf.lef``
+     - 72 kB
+   * - ``txbf.v``
+     - 14.1 MB
+   * - ``txbf_ss.spef``, ``txbf_tt.spef``, ``txbf_ff.spef``
+     - 142.5 MB each
+   * - ``txbf_ss.lib``, ``txbf_tt.lib``, ``txbf_ff.lib``
+     - 332 to 333 kB each
+   * - ``txbf_func.sdc``, ``txbf_shift.sdc``
+     - 193 kB, 186 kB
+   * - ``txbf_scan.rst``, ``txbf_scan_order.tsv``
+     - 2.8 kB, 363 kB
+
+Against flat timing of the same database the models' setup and hold stay
+within 0.8 ps at all 254 timed inputs and every corner. Clock to output is
+again optimistic on the ports whose buffer stands far from its pin, by up to
+38.4 ps at SS (``chain_data[9]``), 26.7 ps at TT and 20.4 ps at FF.
+
+.. list-table:: Worst slack between the two clocks in r10, ps
+   :header-rows: 1
+
+   * - Corner
+     - Setup, core to AXI
+     - Setup, AXI to core
+     - Hold, core to AXI
+     - Hold, AXI to core
+   * - SS
+     - +128.6
+     - +1.5
+     - +64.3
+     - +112.7
+   * - TT
+     - +331.4
+     - +295.8
+     - +40.4
+     - +69.0
+   * - FF
+     - +439.1
+     - +441.3
+     - +30.1
+     - +38.7
+
 Not run or not checked
 ----------------------
 
-* The views of the release database, since it does not exist yet, and
-  ``make views`` as a whole with its ``eco`` step.
+* The views of a release database, since none exists yet, and ``make views``
+  as a whole with its ``eco`` step.
 * A timing run of an SoC top with the models, and the models' use by a
   commercial tool.
 * The GDS's eight ``fakeram_256x128`` cells are empty, because the kit has no
