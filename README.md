@@ -23,8 +23,8 @@ met in both modes at every corner, and the RTL check now passes on the routed ne
 so the run's only failure was the pending row of r09's setup miss, which had nothing
 left under it and has been removed; clocks and electrical are open (below). The
 project's own checks passed on the same database. The ECO stage and `make release` have
-not run on this database, so no release database exists, and `make views` was tried on
-`6_final` only. Every open item stands in `signoff/pending` with its figure. Timing
+not run on this database, so no release database exists, and the hand-off views were
+built from `6_final`. Every open item stands in `signoff/pending` with its figure. Timing
 figures rest on the typical-only view of `fakeram_256x128` and are estimates for paths
 that touch a macro; so are power and IR drop, which take the macros' power from
 Liberty only.
@@ -72,10 +72,10 @@ Open, with the cause where it is known:
   first and the leaves beside the macro clock buffers last; the tree builder balances
   gated against free branches only coarsely (runs/r10).
 * The ECO stage has not run on this database, so its DRT-1231 handling is untried and
-  `make release` has not run through. `make views` builds every view and reads it back
-  (runs/views_model_check, on r09's routed database); its Liberty clock-to-output arcs
-  come out up to 40.2 ps below flat timing, because the model leaves out the wire from
-  the port buffer to the pin.
+  `make release` has not run through. The views of r10's `6_final` were built and all
+  read back (runs/views_model_check); their Liberty clock-to-output arcs come out up to
+  38.4 ps below flat timing at SS, because the model leaves out the wire from the port
+  buffer to the pin.
 
 The five mutants that survived the draw change nothing that a port can show, by the
 reasoning given here, which the mutant tool could not prove in its time: a CSD stage
