@@ -57,6 +57,31 @@ ECO router stop
   removes the wires of every net of that cell and routes again, three times
   at most, before it falls back to a full reroute.
 
+Trials before the run
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Database
+     - Result
+   * - ``signoff run --only rtl`` on synthesis with register arrays mapped early
+     - synthesis only
+     - 1,705 of 7,927 registers differ; 130 flops without a name (104 CSD phase, 26 decoder angle), and two state machines recoded one-hot
+   * - the same with the tables as multiplexers and the encoding kept
+     - synthesis only (commit 9311127)
+     - every register, clock, reset and macro input proved equal; the pending row was the only failure
+   * - ``clock_tree_synthesis -balance_levels`` against the stock arguments
+     - r09's placement, tree only
+     - the same tree in both: ``core_clk`` 383.5 to 479.7 ps on estimates at SS, 96.3 ps of skew, so it was dropped
+   * - the tree step with port buffers, leaf split and leaf-order chains
+     - r09's placement
+     - 1,942 hold buffers after repair (5,573 in r09), setup +4.4 ps and hold +15.0 ps on estimates
+
+A first start of this run with the first synthesis was stopped after placement
+when the second trial passed.
+
 Stages
 ------
 

@@ -70,7 +70,8 @@ Open, with the cause where it is known:
 * Skew of `core_clk` is 100.4 ps at SS against the aim of 60 ps derived in the
   specification (section Clock trees). The registers behind `u_store/read_clk` arrive
   first and the leaves beside the macro clock buffers last; the tree builder balances
-  gated against free branches only coarsely (runs/r10).
+  gated against free branches only coarsely (runs/r10). It stands in `signoff/pending`
+  as an own row.
 * The ECO stage has not run on this database, so its DRT-1231 handling is untried and
   `make release` has not run through. The views of r10's `6_final` were built and all
   read back (runs/views_model_check); their Liberty clock-to-output arcs come out up to
