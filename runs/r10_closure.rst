@@ -79,8 +79,8 @@ Trials before the run
      - r09's placement
      - 1,942 hold buffers after repair (5,573 in r09), setup +4.4 ps and hold +15.0 ps on estimates
 
-A first start of this run with the first synthesis was stopped after placement
-when the second trial passed.
+A first start of this run, with arrays mapped early only, was stopped in its tree step
+once a synthesis trial showed the phase and angle registers keeping their names.
 
 Stages
 ------
