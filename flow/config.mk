@@ -76,9 +76,9 @@ export HOLD_SLACK_MARGIN = 15
 export TXBF_CLOCK_SLEW = 85
 
 # TIMING REPAIR
-# Setup is repaired to 30 ps over the constraint after the tree and again after global routing, because r09's worst
-# path lost 17.7 ps between global routing and sign-off's extraction.
-export SETUP_SLACK_MARGIN = 30
+# Setup is repaired to 40 ps over the constraint after the tree and again after global routing: r09's worst path
+# lost 17.7 ps between global routing and sign-off's extraction, and r10's (repaired to 30 ps) lost 28.6 ps.
+export SETUP_SLACK_MARGIN = 40
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TXBF_ROOT)/flow/final.tcl
