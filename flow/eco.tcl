@@ -117,8 +117,10 @@ puts "eco: [dict size $nets] nets rerouted"
 
 # ROUTING AND FILL
 # The router can stop on a pin of an untouched cell that has lost every access point (DRT-1231, on a u_store
-# register in r08 and r09). The wires of every net on that cell are then removed, and routing starts again. After
-# three such stops every signal wire is rebuilt on the guides that global routing left.
+# register in r08 and r09, and on the scan enable of a u_decoder register 15 um from the nearest new cell in the
+# trial on r10, after pin access alone had found points for every cell pin). The wires of every net on that cell
+# are then removed, and routing starts again. After three such stops every signal wire is rebuilt on the guides
+# that global routing left.
 proc txbf_route_eco {} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 3} {incr attempt} {
@@ -134,8 +136,12 @@ proc txbf_route_eco {} {
       return 0
     }
     foreach {line pin} $pins {
-      set pin [string map {\\ ""} $pin]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      # The router prints the name as the database holds it, with its brackets escaped.
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
       if {$inst eq "NULL"} {
         puts "eco: no instance for pin $pin"
         return 0
