@@ -106,12 +106,21 @@ foreach inst $changed {
     }
   }
 }
+# A clock net keeps the tree's non-default rule (double spacing), under which the router could not fit the rebuilt
+# clock nets into the routed block: r11's first round ended with 180 violations, 143 of them on clock nets. The
+# rebuilt nets are routed under the default rule.
+set rules 0
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
 }
+puts "eco: $rules rebuilt nets taken off the non-default rule"
 global_route -end_incremental
 puts "eco: [dict size $nets] nets rerouted"
 
@@ -151,6 +160,9 @@ proc txbf_route_eco {} {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
+          if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+          }
           incr cleared
         }
       }
@@ -161,6 +173,7 @@ proc txbf_route_eco {} {
 }
 
 if {[llength $changed]} {
+  file delete $::env(REPORTS_DIR)/5_eco_drc.rpt
   if {![txbf_route_eco]} {
     set rebuilt 0
     foreach net [$block getNets] {
@@ -178,6 +191,14 @@ if {[llength $changed]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   }
   puts "eco: [check_antennas] nets break the antenna rules after routing"
+  # The router ends after its last pass even with violations left, so the round counts them and stops.
+  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "eco: $violations routing violations left"
+  if {$violations > 0} {
+    error "eco: the round left $violations routing violations (see 5_eco_drc.rpt)"
+  }
 } else {
   puts "eco: no cell changed, so the routing stands"
 }

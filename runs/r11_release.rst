@@ -1,0 +1,126 @@
+==========================================
+r11 Group split, slew margin, release round
+==========================================
+
+Commit 2a9774b at 8 threads, from floorplan to GDS (``make final``; synthesis
+was unchanged from r10 and kept), then ``make release`` at commit 7788ce0:
+the ECO round on sign-off's parasitics of this run's routed database, and
+sign-off of the release database as a whole. The RTL and the outline are
+those of the freeze.
+
+Against r10 the run takes the three fixes that landed after r10's sign-off:
+
+Clock pin slew
+  The tree step's leaf split groups the far registers of a leaf by place
+  (single linkage within 25 um) and gives each far group a twin of the leaf
+  driver, fed from the driver's branch net.
+
+Slew at the gate enables
+  Repair after placement and after global routing takes slew to 20% under the
+  limit (``SLEW_MARGIN`` 20), since placement estimates read r10's
+  ``u_store`` gate enable net at 304 ps against 371 ps in sign-off.
+
+Setup margin
+  Setup is repaired to 40 ps over the constraint after the tree and after
+  global routing. r10, repaired to 30 ps, kept only 1.5 ps at sign-off.
+
+ECO round
+  When the router of the round stops with DRT-1231, the round now finds the
+  cell under the escaped name that the router prints. A trial of the round
+  on r10's routed database, before this run, stopped on
+  ``u_decoder/g_stage[0].cosine_digits[11]`` (scan enable pin) after 20
+  minutes of routing, then failed to find the cell under the unescaped name
+  and fell back to a full reroute, which was stopped. No new cell of that
+  round stood within 15 um of the register, and pin access alone (the
+  router's ``pin_access``, run in a second trial) found access points for
+  every standard cell pin, so the stop is not a placement conflict.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - synthesis
+     - kept
+     - as r10: 82,776 cells, 7,733 flip-flops
+   * - floorplan
+     - 3.0
+     - as r10
+   * - placement and repair
+     - 9.0
+     - 8 scan chains (6 of 1,081 or 1,082 flops shown in the log), 890 buffers on 505 nets for 476 fanout and 29 slew violations
+   * - clock trees and repair
+     - 21.3
+     - 8 macro clock buffers, 225 cells swapped to LVT, 2 leaves split into 4 twins, chains stitched again, 25 setup and 1,862 hold buffers
+   * - global routing and repair
+     - 23.4
+     - no overflow, 661,428 um; setup from -5.95 ps to +40.15 ps on estimates (50 buffers, 278 cells resized, 209 of them to another Vt), 205 hold buffers
+   * - detailed routing
+     - 91.4
+     - 0 violations after 8 passes (24,442, 3,315, 2,421, 92, 7, 1, 1, 0), 519,495 um of wire, 921,941 vias, 31.1 GB peak
+   * - finish and GDS
+     - 10.6
+     - ``6_final.odb``, ``6_final.gds``; the flow's final report reads setup +25.19 ps at SS
+
+.. code-block:: text
+
+   clock: 225 clock network cells swapped to LVT
+   clock: 4 of 9 registers of clknet_3_5__leaf_u_seq/s2_clk, up to 88.9 um from its driver, moved to clock_split_buf_0 at (156.7, 110.9)
+   clock: 4 of 9 registers of clknet_3_5__leaf_u_seq/s2_clk, up to 59.4 um from its driver, moved to clock_split_buf_1 at (16.5, 112.7)
+   clock: 4 of 9 registers of clknet_3_5__leaf_u_seq/s3_clk, up to 84.9 um from its driver, moved to clock_split_buf_2 at (156.7, 110.8)
+   clock: 4 of 9 registers of clknet_3_5__leaf_u_seq/s3_clk, up to 60.0 um from its driver, moved to clock_split_buf_3 at (18.3, 112.7)
+   clock: axi_clk mean arrival 18.7 ps ahead of core_clk
+   [INFO RSZ-0032] Inserted 1862 hold buffers.
+       final |  ... |   40.148 | ... |      0 | u_store/read_data\[172\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 205 hold buffers.
+
+Where r10's split put the far registers of both sides on one twin whose net
+spanned 146 um, each side now has its own twin.
+
+Hold buffers
+------------
+
+``make report-hold`` on the tree step's database counts 2,035 hold buffers
+(148.4 um2), against 1,942 (141.6 um2) in r10 and 5,573 (406.3 um2) in r09.
+
+.. code-block:: text
+
+   capture        launch       leaf       buffers  area um2
+   data input     logic        none           475      34.6
+   macro input    logic        none            15       1.1
+   other cell     logic        none            86       6.3
+   other cell     input port   none           564      41.1
+   scan input     logic        none             1       0.1
+   scan input     register     different      429      31.3
+   scan input     register     same           156      11.4
+   several kinds  logic        none             4       0.3
+   several kinds  register     different       21       1.5
+   several kinds  register     none           284      20.7
+   hold buffers: 2035, 148.4 um2
+
+ECO round
+---------
+
+Sign-off's extraction of ``6_final`` gave the round's timer setup +25.2 ps
+and hold +4.7 ps before any change, so the 40 ps margin at global routing
+kept 25 ps where r10 kept 1.5.
+
+.. code-block:: text
+
+   eco: before the round
+   worst slack max 25.2
+   worst slack min 4.7
+   eco: buffer added at input scan_mode
+   eco: 2 clock leaves split, 0 leaf drivers upsized
+   eco: 17 new or resized cells
+   eco: 33 nets rerouted
+   [ERROR DRT-1231] Pin u_decoder/element\[1\]\[33\]$_DFFE_PP_/SI does not have access point
+   eco: u_decoder/element\[1\]\[33\]$_DFFE_PP_/SI had no access point, 5 nets of u_decoder/element\[1\]\[33\]$_DFFE_PP_ rerouted
+
+The router stopped once with DRT-1231, on an unchanged register again, after
+its first pass (about 35 minutes at 8 threads). The round cleared the
+register's five nets and routed again, which went through.
