@@ -123,4 +123,27 @@ kept 25 ps where r10 kept 1.5.
 
 The router stopped once with DRT-1231, on an unchanged register again, after
 its first pass (about 35 minutes at 8 threads). The round cleared the
-register's five nets and routed again, which went through.
+register's five nets and routed again. That second routing did not converge:
+from its first pass on it held 180 violations, through every later pass,
+and the round then wrote the database anyway, because nothing in it counted
+what the router left. ``make release`` was stopped in its finish step, before
+sign-off.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 542.
+   [INFO DRT-0199]   Number of violations = 180.
+   ...
+   [INFO DRT-0198] Complete detail routing.
+   eco: 0 nets break the antenna rules after routing
+
+Of the 180 violations (137 metal spacing, 28 shorts, 12 end-of-line
+keep-out, 3 others), 143 touch a clock net: the branch net
+``clknet_1_1_0_u_seq/s3_clk`` that feeds the round's new twin buffers, a
+``core_clk`` branch, and the gated ``host_clk`` and ``write_clk`` nets of
+``u_store``, whose gates' nets the round rebuilt. The tree's nets keep its
+non-default rule (double spacing), and the router could not fit them again
+into the routed block. Commit 6fc583d routes every net that the round
+rebuilds under the default rule, and makes the round count the violations
+in the router's report and stop when any are left; read on the first
+round's report, that count gives 180, and on the flow's routed database 0.
