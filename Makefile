@@ -108,9 +108,6 @@ ECO_PARASITICS = build/signoff_parasitics
 # the nets that the round reroutes.
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 3
-# Register clock pin slew at SS, in ps, above which a clock leaf is split or its driver upsized. The specification's
-# limit is 60 ps at TT; the ECO reads only SS and FF, and the threshold leaves room for the slower cells at SS.
-ECO_CLOCK_SLEW = 75
 
 eco: $(STAMPS)/eco.sha
 
@@ -122,8 +119,7 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	    TXBF_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/SS.spef TXBF_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/FF.spef \
-	    TXBF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TXBF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    TXBF_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+	    TXBF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TXBF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
 	  cp $(ECO_RESULTS)/6_final.odb $(BUILD)/release.odb && \
 	  cp $(ECO_RESULTS)/6_final.gds $(BUILD)/release.gds'

@@ -65,10 +65,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# CLOCK LEAVES THAT REACH FAR REGISTERS
-# The tree step splits them already. Any leaf still over the threshold at SS on sign-off's parasitics is split here.
-lassign [txbf_split_far_leaves $::env(TXBF_ECO_CLOCK_SLEW)] split upsized
-puts "eco: $split clock leaves split, $upsized leaf drivers upsized"
+# CLOCK LEAVES
+# The round splits no clock leaf. In r11 it split two leaves whose registers stood up to 91 um from their drivers,
+# which rebuilt the branch net that spans the block, and the router left 180 violations around those nets in
+# every pass. Far registers are split off in the tree step, before routing.
 
 repair_design -slew_margin 5 -cap_margin 5
 # Pin swaps, cloning and buffer removal would move loads off a net whose driver stays, and leave its old wire
