@@ -138,12 +138,30 @@ sign-off.
    eco: 0 nets break the antenna rules after routing
 
 Of the 180 violations (137 metal spacing, 28 shorts, 12 end-of-line
-keep-out, 3 others), 143 touch a clock net: the branch net
-``clknet_1_1_0_u_seq/s3_clk`` that feeds the round's new twin buffers, a
-``core_clk`` branch, and the gated ``host_clk`` and ``write_clk`` nets of
-``u_store``, whose gates' nets the round rebuilt. The tree's nets keep its
-non-default rule (double spacing), and the router could not fit them again
-into the routed block. Commit 6fc583d routes every net that the round
-rebuilds under the default rule, and makes the round count the violations
-in the router's report and stop when any are left; read on the first
-round's report, that count gives 180, and on the flow's routed database 0.
+keep-out, 3 others), 143 name a clock net and 125 a supply net, and they are
+spread over the whole block rather than around the new cells. The clock nets
+named most are ``clknet_1_1_0_u_seq/s3_clk`` (14), the ``u_seq`` gated branch
+that spans the block, and ``clknet_5_17_0_core_clk_regs`` (13), a
+``core_clk`` branch: the round rebuilt both because each feeds a new twin
+buffer. The others are the gated ``host_clk`` and ``write_clk`` nets of
+``u_store``, which the rebuilt nets cross.
+The round had split two leaves that the tree step had left:
+
+.. code-block:: text
+
+   clock: 2 of 5 registers of clknet_6_35__leaf_core_clk_regs, up to 91.3 um from its driver, moved to clock_split_buf_4 at (158.8, 30.8)
+   clock: 2 of 5 registers of clknet_6_35__leaf_core_clk_regs, up to 43.5 um from its driver, moved to clock_split_buf_5 at (201.4, 40.6)
+   clock: 10 of 11 registers of clknet_3_4__leaf_u_seq/s3_clk, up to 74.2 um from its driver, moved to clock_split_buf_6 at (143.8, 106.8)
+
+A second round (commit 6fc583d) took every rebuilt net off any non-default
+rule and counted the router's violations, so that the round stops when any
+are left. It found no rebuilt net under a non-default rule (``eco: 0 rebuilt
+nets taken off the non-default rule``), so the rule was not the cause, and
+the round was stopped before its router ran, since at a fixed thread count it
+would have repeated the first. The count itself was tried on the first
+round's report, where it reads 180, and on the flow's routed database, 0.
+
+Commit 69c025f takes the leaf split out of the round: far registers are to
+be split off in the tree step, before routing, where the tree step's
+threshold (85 ps at SS on placement estimates) did not catch these two
+leaves. The round in its new form has not been run.
