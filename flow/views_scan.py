@@ -18,8 +18,14 @@ def fail(message):
 def source(nets, net, ports):
     """The port that drives a net through buffers, inverters and clock gates, and the number of inversions."""
     inversions = 0
-    for _ in range(64):
+    # The walk ends at a port, at a cell that is not a buffer, inverter or clock gate, or on a net seen before. r11's
+    # scan enable reached some flops through 65 buffers, so no depth bound is set.
+    seen = set()
+    while True:
         net = nets.find(net)
+        if net in seen:
+            return None, inversions
+        seen.add(net)
         for port in ports:
             if net == nets.find(port):
                 return port, inversions
@@ -35,7 +41,6 @@ def source(nets, net, ports):
             return None, inversions
         if not isinstance(net, str):
             return None, inversions
-    return None, inversions
 
 
 def chain(nets, index):
