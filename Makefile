@@ -142,11 +142,16 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) 
 VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-parasitics views-files views-bad
+.PHONY: views-parasitics views-files views-bad views-final
 
 views: eco
 	$(MAKE) --no-print-directory views-parasitics
 	$(MAKE) --no-print-directory views-files
+
+# The views of the flow's routed database (6_final), from which release 1.0 was built while the ECO round is open.
+views-final: final
+	$(MAKE) --no-print-directory views-parasitics VIEWS_DATABASE=6_final
+	$(MAKE) --no-print-directory views-files VIEWS_DATABASE=6_final VIEWS_NETLIST=$(RESULTS)/6_final.v
 
 # Sign-off writes SS, TT and FF. ASAP7 has one set of extraction rules, so the three hold the same parasitics.
 views-parasitics:

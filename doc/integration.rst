@@ -61,9 +61,11 @@ Before the target passes, it reads every view back:
 * The setup and hold arcs of the models must lie within 2 ps of flat timing
   at every port.
 
-No release database exists yet (see Status). We have built and checked the
-views only from the routed database of run r09 (``6_final``), as described in
-runs/views_model_check.rst.
+Release 1.0 is the routed database of run r11 (``6_final``), since the ECO
+round has not yet produced a release database (see Status). Its views were
+built with the steps of ``make views-final`` and checked as described in
+runs/r11_release.rst; runs/views_model_check.rst holds the same checks on
+the routed databases of r09 and r10.
 
 
 Clocks
@@ -319,7 +321,9 @@ drivers and OCV. The following ports differ:
 * ``VDD`` and ``VSS`` appear as plain pins without arcs.
 
 The clock-to-output arcs follow the port buffer alone and leave out the wire
-from the buffer to the pin, which the SoC's load slows too. In r09 they were
+from the buffer to the pin, which the SoC's load slows too. In the views of
+release 1.0 (r11) they are up to 42.5 ps short of flat timing at SS, at
+``chain_data[5]``, and setup and hold agree within 0.7 ps. In r09 they were
 0.7 to 40.2 ps short of flat timing at 10 fF, most at ``scan_out[2]`` at SS,
 and 25.5 ps at ``chain_data[0]``, whose buffer stands 55 um from its pin.
 Setup and hold agreed with flat timing within 0.9 ps at every input and
@@ -385,8 +389,12 @@ The model and its vectors are described in the reference model document
 Status
 ======
 
-The block is not signed off. The README's status section gives the current
-figures against each target and the open items, and ``signoff/pending`` lists
-each miss with its figure. The views will be built from the release database
-once ``make release`` has run, and runs/views_model_check.rst will then be
-repeated on that database.
+Release 1.0 is not signed off. Sign-off of r11's routed database, the
+database of the release, read SIGNOFF OPEN: 27 checks passed and clock pin
+slew at TT is open, 74.9 ps at 14 of 7,733 register clock pins against
+60 ps. Skew of ``core_clk`` (92.9 ps at SS) misses the 60 ps aim of the
+specification. The README's status section gives the figures against each
+target and the open items, and ``signoff/pending`` lists each miss with its
+figure. The ECO round has not yet produced a release database; once it does,
+the views are built from it by ``make views`` and the model checks are
+repeated on it.

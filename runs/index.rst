@@ -133,6 +133,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,501
      - 11,725
+   * - `r11_release <r11_release.rst>`__
+     - 2a9774b (sign-off 55bb73a)
+     - GDS; whole sign-off of the routed database: SIGNOFF OPEN, clock pin slew the one open item; ECO round left 180 router violations
+     - +25.2 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +27.5 at SS, +4.7 at FF
+     - 0
+     - 0
+     - 87,680
+     - 11,781
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

@@ -165,3 +165,161 @@ Commit 69c025f takes the leaf split out of the round: far registers are to
 be split off in the tree step, before routing, where the tree step's
 threshold (85 ps at SS on placement estimates) did not catch these two
 leaves. The round in its new form has not been run.
+
+Sign-off of the routed database
+-------------------------------
+
+With the round open, ``make signoff`` at commit 55bb73a judged ``6_final`` as a
+whole, in 44 minutes at 8 jobs, with ``--record``. Its verdict was SIGNOFF
+OPEN with 27 checks passed: clock pin slew is the one open item. RTL match,
+setup and hold in both modes at every corner, slew and capacitance, DRC,
+LVS, IR drop, power, bench, gate simulation, mutants and coverage passed.
+
+.. list-table:: Worst slack of each mode and corner, ns
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +0.0252
+     - +0.0275
+     - +0.1997
+     - +0.0188
+     - +0.2657
+     - +0.0047
+   * - shift
+     - +5.3908
+     - +0.0275
+     - +5.5640
+     - +0.0188
+     - +5.6557
+     - +0.0047
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 321 s
+   PASS  slack        36 of 36 items passed, 330 s
+   OPEN  clocks       14 of 16 items passed, 1247 s
+         fail slew/func/TT: 74.942 ps (at most 60), u_seq/tone_number[6]$_DFF_P_/CLK; 14 of 7733 pins over
+         fail slew/shift/TT: 74.942 ps (at most 60), u_seq/tone_number[6]$_DFF_P_/CLK; 14 of 7733 pins over
+   PASS  rtl          7 of 7 items passed, 2155 s
+   PASS  drc          3 of 3 items passed, 2246 s
+   PASS  mutants      2 of 2 items passed, 2583 s
+   SIGNOFF OPEN txbf (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs from ``u_axi/req_addr[1]`` into
+``u_regs/ru_read[1]`` with 25.2 ps to spare, the path class that held r10's
+1.5 ps: the 40 ps margin at global routing lost 14.9 ps to sign-off. The
+worst hold slack is 4.7 ps at FF.
+
+The gate enable slew that r10 missed (370.7 ps) is gone: the electrical
+check passes at every corner, so the 20% slew margin of repair took that
+net. Clock pin slew fell from 93.2 ps at 28 pins to 74.9 ps at 14 pins: the
+group split served the two ``u_seq`` leaves that it split, and the misses
+are now on leaves that the tree step did not split at all (below 85 ps at
+SS on placement estimates): ten ``u_seq/tone_number`` registers, one
+``u_decoder/dec_wdata`` register and three ``u_mapper`` registers at 60.1 to
+60.9 ps. These were the leaves that the ECO round split.
+
+Figures of the run: power 59.7 mW on the workload at TT (macros 36.0, clock
+network 7.8, leakage 1.1 mW; activity without cell delays and macro power
+from Liberty, so an estimate), static IR drop 0.90% (6.27 mV) on ``VDD`` and
+0.76% (5.33 mV) on ``VSS`` (estimate), DRC 0 beyond the 37,822 markers of
+the rules that stock blocks also break, LVS clean, router violations 0,
+mutants 27 of 30 and 18 of 20 in control logic, coverage 99.9% of lines and
+98.6% of branches, 87,680 placed cells in 11,781 um2, utilization 55.4%,
+519,495 um of wire and 921,941 vias.
+
+The project's own checks passed on the same database:
+
+.. code-block:: text
+
+   PASS xreset: no unknown control output in 1165 sampled core cycles over 3 reset orders
+   PASS scan_shift: 8 chains, 7733 of 7733 scan flops, longest 1082, 1162 shift cycles with no X
+   clock_tree slow: core_clk 7580 registers, insertion delay mean 365.2 ps (316.0 to 408.9), skew 92.9 ps
+   clock_tree slow: axi_clk 161 registers, insertion delay mean 369.8 ps (367.0 to 378.2), skew 11.2 ps
+   PASS clock_tree slow: trees 4.6 ps apart (limit 30 ps)
+   clock_tree fast: core_clk 7580 registers, insertion delay mean 223.5 ps (189.3 to 257.1), skew 67.8 ps
+   PASS clock_tree fast: trees -7.6 ps apart (limit 30 ps)
+   PASS vt_share: SLVT 0.8% of 87680 cells (cap 25%), flip-flops and 1858 clock buffers LVT
+   PASS bench_figures: tone rate 265.7 Mtones/s, latency 13 cycles, report load 8.462 us at L = 4, written to runs/bench_figures.csv
+   PASS utilization: 55.4% of a 41849 um2 core (cells 11958, macros 11236 um2; 56% within 1.5 points)
+
+Skew of ``core_clk`` is 92.9 ps at SS and 67.8 ps at FF (r10: 100.4 and
+71.9), against the 60 ps aim of the specification; this run changed nothing
+in the balancing, so the causes recorded for r10 stand.
+
+Hand-off views
+--------------
+
+With no release database, the views of ``6_final`` were built by ``make
+views-parasitics`` and ``make views-files`` with ``VIEWS_DATABASE=6_final``
+(the steps of ``make views-final``, which was added afterwards), at commit
+72e8de2, and all read back:
+
+.. code-block:: text
+
+   PASS views_model_check: setup and hold of the model within 0.7 ps of flat timing at every port (ss, tt, ff), see build/views/txbf_model_check.rst
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_tt.lib, txbf_ff.lib, txbf_func.sdc, txbf_shift.sdc)
+
+The first try failed in the scan description: ``views_scan`` followed the
+scan enable back from each flop through at most 64 cells, and in this run
+202 flops sit 65 buffers deep behind ``scan_en``. Commit 72e8de2 lets the
+walk run to the port or to a net seen before. The depth itself is a weakness
+of this netlist: repair buffers the 7,733-load scan enable net as a chain of
+up to 65 stages (timed, shift setup +5.39 ns at SS), where a balanced tree
+would need a handful.
+
+.. list-table:: Views of r11's ``6_final``
+   :header-rows: 1
+
+   * - View
+     - Size
+   * - ``txbf.gds``
+     - 126.1 MB
+   * - ``txbf.lef``
+     - 71.7 kB
+   * - ``txbf.v``
+     - 14.1 MB
+   * - ``txbf_ss.spef``, ``txbf_tt.spef``, ``txbf_ff.spef``
+     - 142.5 MB each
+   * - ``txbf_ss.lib``, ``txbf_tt.lib``, ``txbf_ff.lib``
+     - 332.7, 332.3 and 332.0 kB
+   * - ``txbf_func.sdc``, ``txbf_shift.sdc``
+     - 186.2 and 183.4 kB
+   * - ``txbf_scan.rst``, ``txbf_scan_order.tsv``
+     - 2.7 and 363.0 kB
+
+The Liberty models' setup and hold agree with flat timing within 0.7 ps on
+every input; their clock-to-output arcs come out up to 42.5 ps below flat
+timing at SS (``chain_data[5]``), 29.1 ps at TT, because the model leaves out
+the wire from the port buffer to the pin.
+
+A stopped start
+---------------
+
+A third start of ``make release`` passed ``NUM_CORES=4`` on make's command
+line, so that it could run beside sign-off. The thread count is part of each
+stage's command line and so of its stamp, and the start rebuilt synthesis and
+the floorplan at 4 threads before it was stopped in global placement; the
+stages after placement and the routed database were not touched. ``make
+place`` at 8 threads then wrote the stamps back. The ECO round without the
+leaf split was started instead by the flow's own make in a separate work
+folder, on this run's ``6_final`` and sign-off's parasitics.
+
+What this run decided
+---------------------
+
+* Setup, hold and slew are closed on the flow's routed database: the
+  40 ps setup margin kept 25.2 ps at SS, and the slew margin took the gate
+  enable net.
+* Clock pin slew is open at 74.9 ps at TT, on leaves that the tree step's
+  threshold did not catch. Splitting them in the ECO round broke detailed
+  routing, so the split belongs in the tree step with a lower threshold.
+* The ECO round has still not produced a release database; release 1.0 is
+  built from ``6_final``.
