@@ -288,7 +288,8 @@ Not run or not checked
 ----------------------
 
 * The views of a release database, since none exists yet, and ``make views``
-  as a whole with its ``eco`` step.
+  as a whole with its ``eco`` step. The views of release 1.0, r11's routed
+  database, and their model check are recorded in runs/r11_release.rst.
 * A timing run of an SoC top with the models, and the models' use by a
   commercial tool.
 * The GDS's eight ``fakeram_256x128`` cells are empty, because the kit has no
