@@ -67,8 +67,8 @@ foreach bterm [$block getBTerms] {
 
 # CLOCK LEAVES
 # The round splits no clock leaf. In r11 it split two leaves whose registers stood up to 91 um from their drivers,
-# which rebuilt the branch net that spans the block, and the router left 180 violations around those nets in
-# every pass. Far registers are split off in the tree step, before routing.
+# which rebuilt two clock branch nets that span the block, and the router left 180 violations in every pass. Far
+# registers are split off in the tree step, before routing.
 
 repair_design -slew_margin 5 -cap_margin 5
 # Pin swaps, cloning and buffer removal would move loads off a net whose driver stays, and leave its old wire

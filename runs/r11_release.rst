@@ -164,7 +164,20 @@ round's report, where it reads 180, and on the flow's routed database, 0.
 Commit 69c025f takes the leaf split out of the round: far registers are to
 be split off in the tree step, before routing, where the tree step's
 threshold (85 ps at SS on placement estimates) did not catch these two
-leaves. The round in its new form has not been run.
+leaves.
+
+The round in that form was then tried on this run's ``6_final`` and
+sign-off's parasitics, through the flow's make in a work folder of its own,
+at 8 threads. It changed one cell (the ``scan_mode`` port buffer) and
+rebuilt two nets, and its router still reported 98 violations by 30% of its
+first pass, as many at 50%, with 31 GB in use. It was stopped there to free
+memory for a CI run. So the split is not the whole cause: the router's pass
+over the routed block raises violations of its own, most of them against
+the supply nets in the first round, on nets that the round did not touch.
+Why the router does not keep the flow's clean routing is not known. It read
+804,843 route guides, which cover every net of the block and not only the
+rebuilt ones, and its first pass used as much memory as the flow's full
+routing; that is where the next look goes.
 
 Sign-off of the routed database
 -------------------------------
@@ -319,7 +332,8 @@ What this run decided
   40 ps setup margin kept 25.2 ps at SS, and the slew margin took the gate
   enable net.
 * Clock pin slew is open at 74.9 ps at TT, on leaves that the tree step's
-  threshold did not catch. Splitting them in the ECO round broke detailed
-  routing, so the split belongs in the tree step with a lower threshold.
-* The ECO round has still not produced a release database; release 1.0 is
-  built from ``6_final``.
+  threshold did not catch. The split belongs in the tree step with a lower
+  threshold, where it costs no rerouting.
+* The ECO round has still not produced a release database: its router
+  raises violations on a routed block even when the round rebuilds two nets.
+  Release 1.0 is built from ``6_final``.

@@ -61,14 +61,16 @@ Open, with the cause where it is known:
   registers up to 91 um apart, and the tree step splits a leaf only above 85 ps at SS
   on placement estimates, which these stayed under. Three attempts have missed it: one
   twin per split leaf (r10), one twin per far group (r11), and the split in the ECO
-  round, which broke detailed routing. The next fix is a lower threshold in the tree
+  round, whose routing did not close. The next fix is a lower threshold in the tree
   step (runs/r11).
 * The ECO round has not produced a release database. In r11 it split the two leaves
   above, rebuilt two block-wide clock branch nets that feed the new twins, and the
   router held 180 violations through every pass; the round also stopped once more
   with DRT-1231 on an unchanged register, which its retry now clears. The round now
-  splits no leaf and stops when the router leaves violations; in that form it is being
-  tried and has not yet run through (runs/r11).
+  splits no leaf and stops when the router leaves violations. Tried in that form, it
+  changed one cell and rebuilt two nets, and its router still reported 98 violations
+  in its first pass, so the cause lies in the router's pass over the routed block, not
+  in the split alone; it is not yet known (runs/r11).
 * Skew of `core_clk` is 92.9 ps at SS against the aim of 60 ps derived in the
   specification (section Clock trees). The registers behind `u_store/read_clk` arrive
   first and the leaves beside the macro clock buffers last; the tree builder balances
