@@ -25,8 +25,9 @@ pass, and the project's own checks passed on the same database. Its hand-off vie
 built with `make views-final` steps at commit 72e8de2 and all read back (runs/r11). The
 ECO round and so `make release` have not produced a release database: in r11 the round
 left 180 router violations (below), so release 1.0 is the flow's routed database and
-`signoff run --release` was not run. Every open item stands in `signoff/pending` with
-its figure. Timing figures rest on the typical-only view of `fakeram_256x128` and are
+`signoff run --release` was not run. Every open item (clock pin slew, clock skew, the
+ECO round) stands in `signoff/pending` with its figure; the weaknesses found without a
+target of their own are listed below it. Timing figures rest on the typical-only view of `fakeram_256x128` and are
 estimates for paths that touch a macro; so are power and IR drop, which take the
 macros' power from Liberty only.
 
