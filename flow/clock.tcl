@@ -131,6 +131,31 @@ txbf_stitch [concat $core [list [txbf_leaf_order [dict get $domains axi_clk]]]]
 global_connect
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis, so scan_mode reached its loads straight from the port in r11,
+# and the ECO round then added the buffer on the routed block (the only cell that its trial on r11 changed). Every
+# input whose net reaches a cell other than a buffer gets one here, beside its pin, before timing repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list [txbf_um $x] [txbf_um $y]] \
+      -buffer_name [$bterm getName]_input -net_name [$bterm getName]_buffered
+    puts "clock: buffer added at input [$bterm getName]"
+  }
+}
+global_connect
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

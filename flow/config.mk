@@ -72,8 +72,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXBF_ROOT)/flow/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 # Register clock pin slew at SS on placement estimates, in ps, above which a leaf's far registers get a buffer of
-# their own. The specification's limit is 60 ps at TT on extracted parasitics.
-export TXBF_CLOCK_SLEW = 85
+# their own, or its driver a larger twin. The specification's limit is 60 ps at TT on extracted parasitics. In r11
+# (threshold 85) the 14 pins over the limit, 60.1 to 74.9 ps at TT in sign-off, sat on three leaves that the tree
+# step read at 68.7 to 81.2 ps on its estimates; the routed TT slew came to 0.72 of the estimate at the median and
+# to 1.18 at the most, so 55 ps keeps every unsplit leaf near 55 ps at TT (r11's leaves under 55 read 54.0 at most).
+export TXBF_CLOCK_SLEW = 55
 
 # TIMING REPAIR
 # Setup is repaired to 40 ps over the constraint after the tree and again after global routing: r09's worst path
