@@ -96,7 +96,7 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# The wires of every net on a new or resized cell are rebuilt.
+# Global routing gives every net on a new or resized cell new guides.
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -106,89 +106,38 @@ foreach inst $changed {
     }
   }
 }
-# A clock net keeps the tree's non-default rule (double spacing), under which the router could not fit the rebuilt
-# clock nets into the routed block: r11's first round ended with 180 violations, 143 of them on clock nets. The
-# rebuilt nets are routed under the default rule.
-set rules 0
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr rules
-  }
 }
-puts "eco: $rules rebuilt nets taken off the non-default rule"
 global_route -end_incremental
 puts "eco: [dict size $nets] nets rerouted"
 
 # ROUTING AND FILL
-# The router can stop on a pin of an untouched cell that has lost every access point (DRT-1231, on a u_store
-# register in r08 and r09, and on the scan enable of a u_decoder register 15 um from the nearest new cell in the
-# trial on r10, after pin access alone had found points for every cell pin). The wires of every net on that cell
-# are then removed, and routing starts again. After three such stops every signal wire is rebuilt on the guides
-# that global routing left.
-proc txbf_route_eco {} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return 1
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins]} {
-      puts "eco: detailed routing stopped ($message)"
-      return 0
-    }
-    foreach {line pin} $pins {
-      # The router prints the name as the database holds it, with its brackets escaped.
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        puts "eco: no instance for pin $pin"
-        return 0
-      }
-      set cleared 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-          }
-          incr cleared
-        }
-      }
-      puts "eco: $pin had no access point, $cleared nets of [$inst getName] rerouted"
-    }
-  }
-  return 0
-}
-
+# The router cannot take up a routed block of this size where it stands. Run with no edit at all on r11's routed
+# database (its fillers removed, incremental global routing opened and closed, then one pass of detailed_route),
+# it reported 98 violations by 30% of its first pass and 134 by 60%, and then stopped with DRT-1231 on the SI pin
+# of the unchanged register u_decoder/element[1][33], the count that the round's trial on r11 with one cell changed
+# read at 30%, and the stop of its round on r11 with 17 cells changed (runs/r12). A round that changes no cell therefore keeps the routing as
+# it stands. A round that changes cells rebuilds every signal wire on the guides of global routing, as the flow's
+# own detailed routing does; that takes about as long as the flow's detailed routing (91 minutes in r11).
 if {[llength $changed]} {
-  file delete $::env(REPORTS_DIR)/5_eco_drc.rpt
-  if {![txbf_route_eco]} {
-    set rebuilt 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rebuilt
-      }
+  set rebuilt 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rebuilt
     }
-    puts "eco: $rebuilt nets rerouted in full"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   }
-  # Rerouted nets can break the antenna rules again, so the flow's own repair loop follows.
+  puts "eco: $rebuilt nets rerouted in full"
+  file delete $::env(REPORTS_DIR)/5_eco_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # Rerouted long nets can break the antenna rules again, so the flow's own repair loop follows.
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
   puts "eco: [check_antennas] nets break the antenna rules after routing"
   # The router ends after its last pass even with violations left, so the round counts them and stops.
