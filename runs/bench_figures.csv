@@ -3,3 +3,4 @@ date,commit,L,tone_rate_mtps,latency_cycles,report_load_us
 2026-12-20,2524a65,4,265.7,13,8.462
 2026-12-21,72e8de2,4,265.7,13,8.462
 2026-12-21,ae6d9a5,4,265.7,13,8.462
+2026-12-21,fe338dd,4,265.7,13,8.462

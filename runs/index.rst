@@ -144,6 +144,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,680
      - 11,781
+   * - `r12_leaf_threshold <r12_leaf_threshold.rst>`__
+     - 4211020 (release 6ad47ac, sign-off ae6d9a5)
+     - GDS, ECO round with no cell changed, whole sign-off of the release database: SIGNOFF PASS
+     - +29.7 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +28.8 at SS, +7.3 at FF
+     - 0
+     - 0
+     - 87,659
+     - 11,780
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing
