@@ -888,8 +888,16 @@ tightest stage (edge 12, section Pipeline and latency) takes about 814 ps
 of the period with LVT cells, the setup uncertainty 28 ps and 5% OCV on the
 stage about 40 ps, which leaves about 60 ps between launch and capture
 clocks. The tree builder balances the branches behind clock gates against
-the free ones only coarsely, so r10's tree reached 100.4 ps at SS and
-71.9 ps at FF (runs/r10).
+the free ones only coarsely, and the macro clock buffers load their branches
+after it has balanced them, so r10's tree reached 100.4 ps at SS and
+71.9 ps at FF (runs/r10). The tree step therefore balances the leaves
+itself once the far leaves are split: every leaf whose registers arrive on
+average more than 40 ps (``TXBF_CLOCK_WINDOW``) ahead of the tree's late end
+on placement estimates at SS gets one more buffer stage, a twin of its
+driver, in front of its registers, and the arrivals are read again, for up
+to four rounds. Only the registers and the tree builder's dummy loads move
+behind the new stage. The ``axi_clk`` tree is then delayed again to the new
+``core_clk`` mean.
 
 Repair after placement buffers every net of more than 32 loads. In r09 one
 ``BUFx10`` drove 102 loads of a CSD sine table from the phase registers, and

@@ -104,23 +104,33 @@ lassign [$port getFirstPinLocation] found root_x root_y
 # core_clk at SS than it was estimated here, and its worst setup path ran from axi_clk into core_clk. The buffers
 # therefore stop with axi_clk estimated 28 ps ahead of core_clk, within one buffer (about 25 ps) above that.
 set routing_shift 28.0
-set core_mean [txbf_mean_arrival core_clk]
-for {set count 0} {$count < 24} {incr count} {
-  set gap [expr {$core_mean - [txbf_mean_arrival axi_clk]}]
-  puts [format "clock: axi_clk mean arrival %.1f ps ahead of core_clk" $gap]
-  if {$gap < 12.0 + $routing_shift} {
-    break
+proc txbf_balance_axi {port root_x root_y routing_shift} {
+  set core_mean [txbf_mean_arrival core_clk]
+  for {set count 0} {$count < 24} {incr count} {
+    set gap [expr {$core_mean - [txbf_mean_arrival axi_clk]}]
+    puts [format "clock: axi_clk mean arrival %.1f ps ahead of core_clk" $gap]
+    if {$gap < 12.0 + $routing_shift} {
+      break
+    }
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [txbf_um $root_x] [expr {[txbf_um $root_y] - 4.0}]] \
+      -buffer_name axi_clk_delay_buf -net_name axi_clk_delay_net
+    estimate_parasitics -placement
   }
-  insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list [txbf_um $root_x] [expr {[txbf_um $root_y] - 4.0}]] \
-    -buffer_name axi_clk_delay_buf -net_name axi_clk_delay_net
-  estimate_parasitics -placement
 }
+txbf_balance_axi $port $root_x $root_y $routing_shift
 
 # FAR REGISTERS OF A LEAF
 lassign [txbf_split_far_leaves $::env(TXBF_CLOCK_SLEW)] split upsized
 puts "clock: $split leaves split, $upsized leaf drivers upsized"
 estimate_parasitics -placement
+
+# LEAF BALANCE OF core_clk
+puts "clock: [txbf_balance_leaves core_clk $::env(TXBF_CLOCK_WINDOW) 4] leaf delay buffers"
+read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+txbf_balance_axi $port $root_x $root_y $routing_shift
 
 # SCAN CHAINS IN LEAF ORDER
 # In r09, 3,154 of the 5,573 hold buffers after the tree sat on scan links between registers of different leaves.

@@ -182,3 +182,110 @@ proc txbf_split_far_leaves {limit_ps} {
   }
   return [list $split $upsized]
 }
+
+# LEAF BALANCE
+# The tree builder balances the branches behind clock gates against the free ones only coarsely, and the macro clock
+# buffers load their branches after it has balanced them: r10's and r11's trees spread by 92.9 to 100.4 ps at SS over
+# the core_clk registers against the specification's aim of 60 ps. Each leaf whose registers arrive on average more than
+# the window ahead of the late end of the tree gets one more buffer stage in front of its loads, a twin of its driver,
+# and the arrivals are read again, for a few rounds. Only registers move behind the new stage, so that no gated
+# branch moves with a free one.
+proc txbf_leaf_arrivals {clock} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend leaves [get_full_name $net] $arrival
+    set ::txbf_leaf_net([get_full_name $net]) [sta::sta_to_db_net $net]
+  }
+  return $leaves
+}
+
+proc txbf_percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+proc txbf_balance_leaves {clock window_ps rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [txbf_leaf_arrivals $clock]
+    set all {}
+    dict for {name arrivals} $leaves {
+      lappend all {*}$arrivals
+    }
+    set early_end [txbf_percentile $all 0.001]
+    set late_end [txbf_percentile $all 0.999]
+    set floor [expr {$late_end - $window_ps}]
+    set delayed 0
+    dict for {name arrivals} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean >= $floor} {
+        continue
+      }
+      # Names in the database escape the hierarchy separator, so the net is looked up through the timer.
+      set net $::txbf_leaf_net($name)
+      set driver [txbf_driver $net]
+      if {$driver eq ""} {
+        error "clock: leaf $name has no driver"
+      }
+      # The registers and the tree builder's dummy loads (inverters with a free output) move behind the new stage;
+      # buffers of the tree that hang on the same net stay where they are.
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set kind [[$load getMaster] getName]
+        set dummy 0
+        if {[regexp {^(INV|CKINV)} $kind]} {
+          set output [$load findITerm Y]
+          set dummy [expr {$output eq "NULL" || [$output getNet] eq "NULL" ||
+            ([llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0)}]
+        }
+        if {$dummy || [regexp {^(DFF|SDF)} $kind]} {
+          lappend loads $iterm
+        }
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+      }
+      set index 0
+      while {[$block findInst clock_delay_buf_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master clock_delay_buf_$index]
+      set new_net [odb::dbNet_create $block clock_delay_net_$index]
+      $new_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      lassign [[$driver getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
+    puts [format "clock: %s balance round %d, registers from %.1f to %.1f ps (0.1%% to 99.9%%), %d leaves under %.1f ps delayed" \
+      $clock $round $early_end $late_end $delayed $floor]
+    incr added $delayed
+    if {$delayed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $added
+}

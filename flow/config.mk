@@ -77,6 +77,12 @@ export HOLD_SLACK_MARGIN = 15
 # step read at 68.7 to 81.2 ps on its estimates; the routed TT slew came to 0.72 of the estimate at the median and
 # to 1.18 at the most, so 55 ps keeps every unsplit leaf near 55 ps at TT (r11's leaves under 55 read 54.0 at most).
 export TXBF_CLOCK_SLEW = 55
+# Window of the core_clk leaf balance, in ps at SS on placement estimates: a leaf whose registers arrive on average
+# more than this ahead of the tree's late end (99.9% of registers) gets one more buffer stage, for up to four rounds.
+# The specification aims at 60 ps of skew at SS. r12's tree spread by 96.6 ps on these estimates, and r10's and r11's
+# routed trees by 100.4 and 92.9 ps in sign-off, as much as their estimates or less; one BUFx8 stage adds about 20 ps,
+# so a window of 40 leaves the estimate near 56 ps.
+export TXBF_CLOCK_WINDOW = 40
 
 # TIMING REPAIR
 # Setup is repaired to 40 ps over the constraint after the tree and again after global routing: r09's worst path
