@@ -29,6 +29,14 @@ limits.
      - 265.7
      - 13
      - 8.462
+   * - RTL bench in r13's ``make release`` at commit fe338dd (``make check-bench-figures``)
+     - 265.7
+     - 13
+     - 8.462
+   * - gate simulation of the release netlist of r13 (release 1.1), each of four start states
+     - 265.7
+     - 13
+     - 8.462
 
 Both meet every limit. The rate is one tone every four cycles,
 1000 / (4 x 0.941) = 265.7 Mtones/s, which is the most that ``L`` = 4 allows
@@ -80,3 +88,22 @@ In r09's first whole sign-off run on the same database, before the bench fix
 of commit 96b045c, the gate simulation stopped at the first edge from seed 1
 on every run (``BENCH FAIL chain sample ... with no tone outstanding (edge
 1)``). Its other three start states gave the same figures as above.
+
+Release netlist of r13
+======================
+
+The whole sign-off run of ``make release`` in r13 (commit fe338dd) passed its
+gate simulation, 22 of 22 items, on the netlist that it wrote from the
+release database. Its ``workload`` and ``report_load`` logs of each start
+state were copied out of ``build/signoff/txbf/gatesim/final`` and read in
+the layout described above, once per start state:
+
+.. code-block:: text
+
+   PASS bench_figures: tone rate 265.7 Mtones/s, latency 13 cycles, report load 8.462 us at L = 4, written to <scratch>/seed1.csv
+   PASS bench_figures: tone rate 265.7 Mtones/s, latency 13 cycles, report load 8.462 us at L = 4, written to <scratch>/seed2.csv
+   PASS bench_figures: tone rate 265.7 Mtones/s, latency 13 cycles, report load 8.462 us at L = 4, written to <scratch>/seed3.csv
+   PASS bench_figures: tone rate 265.7 Mtones/s, latency 13 cycles, report load 8.462 us at L = 4, written to <scratch>/ones.csv
+
+The same run's RTL bench gave the row of commit fe338dd in
+``bench_figures.csv``.
