@@ -61,11 +61,13 @@ Before the target passes, it reads every view back:
 * The setup and hold arcs of the models must lie within 2 ps of flat timing
   at every port.
 
-Release 1.0 is the routed database of run r11 (``6_final``), since the ECO
-round has not yet produced a release database (see Status). Its views were
-built with the steps of ``make views-final`` and checked as described in
-runs/r11_release.rst; runs/views_model_check.rst holds the same checks on
-the routed databases of r09 and r10.
+Release 1.1 is the release database of run r14, written by ``make release``,
+and its views were built by ``make views`` and checked as described in
+runs/r14_leaf_balance.rst. Release 1.0, the routed database of run r11
+(``6_final``), was handed over before the ECO round had produced a release
+database; its views were checked as described in runs/r11_release.rst, and
+runs/views_model_check.rst holds the same checks on the routed databases of
+r09 and r10.
 
 
 Clocks
@@ -99,12 +101,12 @@ paths. We therefore ask for the following.
 * Balance the SoC's trees so that the two clocks reach each instance's pins in
   phase. ``txbf_clock_crossing.tsv`` gives the slack that the paths between
   the clocks leave for skew at each corner.
-* In r09 ``axi_clk`` could arrive at most 51.2 ps before ``core_clk`` (hold
-  from ``axi_clk`` into ``core_clk`` at FF) and not at all after it, because
-  the setup of the paths from ``axi_clk`` into ``core_clk`` missed by 13.8 ps
-  at SS. With that miss closed, the hold from ``core_clk`` into ``axi_clk``
-  at FF still limits ``axi_clk`` to 37.9 ps after ``core_clk``. The figures
-  of each corner are in runs/views_model_check.rst.
+* In release 1.1 (r14) ``axi_clk`` may arrive at most 24.1 ps before
+  ``core_clk`` (hold from ``axi_clk`` into ``core_clk`` at FF) and at most
+  16.1 ps after it (setup from ``axi_clk`` into ``core_clk`` at SS, which
+  is also the block's worst setup path). The figures of each corner are in
+  the views' ``txbf_clock_crossing.tsv``; runs/views_model_check.rst gives
+  those of r09.
 
 Inside the block each clock has its own tree, and the two trees are balanced
 to each other. The insertion delay of each tree is in the timing models, as
@@ -163,7 +165,7 @@ All signal pins lie on the die edge, as placed by the flow: the stream inputs
 on the west edge on M4, the chain outputs on the east edge on M4, and AXI,
 clocks, resets and test on the north edge on M5. Each pin is 24 nm wide and
 84 nm deep, on its track at the die edge. The table below was written by
-``flow/views_check.py`` from the routed database of run r09 (``6_final``).
+``flow/views_check.py`` from the release database of run r14 (release 1.1).
 ``make views`` writes it again as ``txbf_pins.rst`` for the database that it
 builds from, and ``txbf_pins.tsv`` gives every pin shape. Positions are pin
 centres along the edge in um, y on the west and east edges and x on the north
@@ -172,43 +174,43 @@ edge, from the lower left corner of the die.
 ================== ========= ========= ===== =========================================
 Port               Direction Edge      Layer Position along the edge (um)
 ================== ========= ========= ===== =========================================
-scan_out[7:0]      output    north     M5    5.484 to 35.436
-s_axi_rdata[31:0]  output    north     M5    161.580 to 177.612
-s_axi_araddr[15:0] input     north     M5    177.804 to 263.532
-s_axi_awaddr[15:0] input     north     M5    179.052 to 263.340
-core_rst_n         input     north     M5    180.876
-axi_rst_n          input     north     M5    180.972
-scan_mode          input     north     M5    181.644
-s_axi_rready       input     north     M5    194.220
-s_axi_rvalid       output    north     M5    194.508
-s_axi_arvalid      input     north     M5    195.180
-s_axi_arready      output    north     M5    197.004
-s_axi_rresp[1:0]   output    north     M5    197.484 to 198.252
-s_axi_bresp[1:0]   output    north     M5    198.060 to 199.020
-s_axi_bready       input     north     M5    200.844
-s_axi_bvalid       output    north     M5    201.036
-s_axi_awvalid      input     north     M5    206.220
-s_axi_awready      output    north     M5    206.700
-s_axi_wvalid       input     north     M5    207.660
-s_axi_wready       output    north     M5    207.756
+scan_out[7:0]      output    north     M5    3.084 to 28.236
+s_axi_rdata[31:0]  output    north     M5    170.220 to 184.236
+core_rst_n         input     north     M5    188.172
+s_axi_rresp[1:0]   output    north     M5    188.268 to 188.556
+s_axi_bresp[1:0]   output    north     M5    188.460 to 188.652
+axi_rst_n          input     north     M5    188.748
+scan_mode          input     north     M5    189.132
+s_axi_bready       input     north     M5    191.148
+s_axi_bvalid       output    north     M5    191.436
+s_axi_araddr[15:0] input     north     M5    192.204 to 263.532
+s_axi_rready       input     north     M5    193.068
+s_axi_rvalid       output    north     M5    193.164
+s_axi_arvalid      input     north     M5    193.932
+s_axi_arready      output    north     M5    194.028
+s_axi_awaddr[15:0] input     north     M5    194.316 to 263.340
+s_axi_awvalid      input     north     M5    198.732
+s_axi_awready      output    north     M5    198.828
+s_axi_wvalid       input     north     M5    199.308
+s_axi_wready       output    north     M5    199.404
+s_axi_wdata[31:0]  input     north     M5    244.236 to 251.148
 axi_clk            input     north     M5    244.332
-s_axi_wdata[31:0]  input     north     M5    244.812 to 252.684
-s_axi_wstrb[3:0]   input     north     M5    247.596 to 248.844
+s_axi_wstrb[3:0]   input     north     M5    246.732 to 248.940
 core_clk           input     north     M5    260.940
 scan_en            input     north     M5    261.516
 scan_in[7:0]       input     north     M5    262.476 to 263.148
-fb_data[63:0]      input     west      M4    51.468 to 66.636
-fb_ready           output    west      M4    64.716
-fb_last            input     west      M4    64.812
-fb_valid           input     west      M4    64.908
-fb_first           input     west      M4    65.964
-tone_valid         input     west      M4    100.332
-tone_index[10:0]   input     west      M4    101.388 to 103.788
-tone_ready         output    west      M4    103.308
-tone_data[95:0]    input     west      M4    115.308 to 132.588
-chain_valid        output    east      M4    124.812
-chain_ready        input     east      M4    125.004
-chain_data[111:0]  output    east      M4    133.548 to 162.540
+fb_data[63:0]      input     west      M4    51.468 to 62.604
+fb_first           input     west      M4    59.820
+fb_valid           input     west      M4    60.780
+fb_ready           output    west      M4    60.876
+fb_last            input     west      M4    61.164
+tone_valid         input     west      M4    97.836
+tone_index[10:0]   input     west      M4    99.180 to 102.924
+tone_ready         output    west      M4    102.060
+tone_data[95:0]    input     west      M4    112.620 to 127.020
+chain_valid        output    east      M4    132.972
+chain_ready        input     east      M4    133.356
+chain_data[111:0]  output    east      M4    138.636 to 162.348
 VDD                power     whole die M9    12 straps 1.6 um wide, x = 11.36 + 21.6 k
 VSS                ground    whole die M9    12 straps 1.6 um wide, x = 8.16 + 21.6 k
 ================== ========= ========= ===== =========================================
@@ -251,10 +253,11 @@ SoC's bumps to the cells, and the drops of the two levels add. We take 1.0%
 per rail (6.3 mV) as the block's share, which leaves 2.0% (12.6 mV) for the
 SoC's grid down to the block's M9 pins.
 
-* Sign-off of r10 measured 0.88% (6.1 mV) on ``VDD`` and 0.90% (6.3 mV) on
-  ``VSS`` inside the block (r09: 0.78% and 0.86%), fed at every M9 strap over its whole length. These
-  figures are estimates, because the macros' power comes from their Liberty
-  (1.5 mW each is assumed).
+* Sign-off of r14's release database (release 1.1) measured 0.90% (6.27 mV)
+  on ``VDD`` and 0.79% (5.55 mV) on ``VSS`` inside the block (r10: 0.88%
+  and 0.90%), fed at every M9 strap over its whole length. These figures are
+  estimates, because the macros' power comes from their Liberty (1.5 mW each
+  is assumed).
 * The SoC should therefore hold every strap of both rails at its supply, best
   by M9 straps or bumps over each strap, not only at its ends.
 
@@ -322,11 +325,13 @@ drivers and OCV. The following ports differ:
 
 The clock-to-output arcs follow the port buffer alone and leave out the wire
 from the buffer to the pin, which the SoC's load slows too. In the views of
-release 1.0 (r11) they are up to 42.5 ps short of flat timing at SS, at
-``chain_data[5]``, and setup and hold agree within 0.7 ps. In r09 they were
-0.7 to 40.2 ps short of flat timing at 10 fF, most at ``scan_out[2]`` at SS,
-and 25.5 ps at ``chain_data[0]``, whose buffer stands 55 um from its pin.
-Setup and hold agreed with flat timing within 0.9 ps at every input and
+release 1.1 (r14) they are up to 45.4 ps short of flat timing at SS, at
+``chain_data[5]`` (31.3 ps at TT, 24.0 ps at FF), and setup and hold agree
+within 1.0 ps; in release 1.0 (r11) the figures were 42.5 ps at
+``chain_data[5]`` and 0.7 ps. In r09 they were 0.7 to 40.2 ps short of flat
+timing at 10 fF, most at ``scan_out[2]`` at SS, and 25.5 ps at
+``chain_data[0]``, whose buffer stands 55 um from its pin. Setup and hold
+agreed with flat timing within 0.9 ps at every input and
 corner. The SoC should time the boundary paths flat, with the netlist and
 SPEF, or allow that much on the outputs. The comparison is in
 runs/views_model_check.rst, and ``txbf_model_check.rst`` repeats it for the
@@ -353,8 +358,8 @@ Scan
 ====
 
 The block has eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain
-7 the ``axi_clk`` flops, so no chain crosses between clocks. In r09 the core
-chains held 1,085 or 1,086 flops and the AXI chain 161. ``txbf_scan.rst``
+7 the ``axi_clk`` flops, so no chain crosses between clocks. In release 1.1 the
+core chains hold 1,081 or 1,082 flops and the AXI chain 161. ``txbf_scan.rst``
 gives the chains of the database that the views come from, and
 ``txbf_scan_order.tsv`` gives every flop in shift order with its inversion.
 
@@ -389,12 +394,14 @@ The model and its vectors are described in the reference model document
 Status
 ======
 
-Release 1.0 is not signed off. Sign-off of r11's routed database, the
-database of the release, read SIGNOFF OPEN: 27 checks passed and clock pin
-slew at TT is open, 74.9 ps at 14 of 7,733 register clock pins against
-60 ps. Skew of ``core_clk`` (92.9 ps at SS) misses the 60 ps aim of the
-specification. The README's status section gives the figures against each
-target and the open items, and ``signoff/pending`` lists each miss with its
-figure. The ECO round has not yet produced a release database; once it does,
-the views are built from it by ``make views`` and the model checks are
-repeated on it.
+Release 1.1 is signed off. It is the release database of run r14, which
+``make release`` judged as a whole at commit 96f3d17: SIGNOFF PASS with 28
+checks passed, and the project's own checks passed on the same database.
+Skew of ``core_clk`` is 62.8 ps at SS over its flip-flops and macro clock
+pins, 2.8 ps over the 60 ps aim of the specification, which is not a limit
+of sign-off; the flip-flops alone spread 52.2 ps. It stands in
+``signoff/pending`` as an own row with its figure. The README's status
+section gives the figures against each target, the run behind each, and the
+weaknesses that have no target of their own. Release 1.0, the routed
+database of r11, was not signed off (clock pin slew at TT, 74.9 ps at 14
+register clock pins); release 1.1 replaces it.

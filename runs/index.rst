@@ -155,6 +155,28 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,659
      - 11,780
+   * - `r13_release_repeat <r13_release_repeat.rst>`__
+     - fe338dd
+     - ``make release`` from an empty build folder: repeats r12 to every recorded figure, SIGNOFF PASS
+     - +29.7 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +28.8 at SS, +7.3 at FF
+     - 0
+     - 0
+     - 87,659
+     - 11,780
+   * - `r14_leaf_balance <r14_leaf_balance.rst>`__
+     - 96f3d17
+     - GDS, ECO round with no cell changed, whole sign-off of the release database: SIGNOFF PASS; core_clk skew 93.9 to 62.8 ps at SS; release 1.1
+     - +16.1 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +21.9 at SS, +6.0 at FF
+     - 0
+     - 0
+     - 87,422
+     - 11,805
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing
