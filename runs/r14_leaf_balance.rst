@@ -328,3 +328,16 @@ The views of r13's release database were built the same way beforehand
 (``make views-parasitics`` and ``make views-files`` with that database
 named on the command line, into folders of their own) and also read back in
 full; the model check there gave 46.7 ps at ``chain_data[3]`` at SS.
+
+Release run
+-----------
+
+``signoff run signoff/txbf.toml --release -j 6 --out build/signoff_release``
+judged the same release database against the release bars, beside
+``make views``, in about 32 minutes, started at commit 56b264a while the
+pending row and the records of this run were still being written:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS txbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
