@@ -30,12 +30,12 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/setup.tcl flow/scan_chains.tcl flow/scan_stitch.tcl flow/resize.tcl
-CTS_SCRIPTS = flow/setup.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock_network.tcl flow/scan_chains.tcl flow/clock.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/scan_chains.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enable.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock_network.tcl flow/scan_chains.tcl flow/clock.tcl
 SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
 
 
-.PHONY: all synth floorplan place cts route final eco views signoff release ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
         check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -124,6 +124,28 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	  cp $(ECO_RESULTS)/6_final.odb $(BUILD)/release.odb && \
 	  cp $(ECO_RESULTS)/6_final.gds $(BUILD)/release.gds'
 
+# A trial of the ECO round on a database where it must change cells: the setup margin is raised, so the round
+# repairs endpoints, rebuilds every signal wire and routes the block again, and sign-off judges its result in folders
+# of its own. It runs on the flow's routed database in $(BUILD) and touches neither the release nor its stamps.
+ECO_TRIAL_SETUP_MARGIN = 30
+ECO_TRIAL_RESULTS = $(BUILD)/results/asap7/txbf/eco_trial
+ECO_TRIAL_PARASITICS = build/signoff_parasitics_trial
+
+eco-trial:
+	@test -f $(RESULTS)/6_final.odb || { echo "FAIL eco-trial: no $(RESULTS)/6_final.odb, run make final"; exit 1; }
+	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_TRIAL_PARASITICS)
+	test -f $(ECO_TRIAL_PARASITICS)/parasitics/SS.spef -a -f $(ECO_TRIAL_PARASITICS)/parasitics/FF.spef
+	rm -rf $(ECO_TRIAL_RESULTS) && mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  TXBF_SPEF_SLOW=$(CURDIR)/$(ECO_TRIAL_PARASITICS)/parasitics/SS.spef \
+	  TXBF_SPEF_FAST=$(CURDIR)/$(ECO_TRIAL_PARASITICS)/parasitics/FF.spef \
+	  TXBF_ECO_SETUP_MARGIN=$(ECO_TRIAL_SETUP_MARGIN) TXBF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco_trial do-finish do-gds
+	cp $(ECO_TRIAL_RESULTS)/6_final.odb $(BUILD)/eco_trial.odb
+	cp $(ECO_TRIAL_RESULTS)/6_final.gds $(BUILD)/eco_trial.gds
+	signoff run signoff/txbf.toml -D database=eco_trial -j $(NUM_CORES) --out build/signoff_eco_trial
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlist with its scan chains, SPEF, constraints with resolved port budgets, and Liberty at SS, TT
 # and FF, each read back before the target passes. Sign-off extracts the parasitics into a folder of their own,
@@ -194,23 +216,25 @@ views-bad:
 	    --lef tests/cases/views_bad.lef --gds $(VIEWS_WORK)/bad/txbf.gds --work $(VIEWS_WORK)/bad
 
 # The sign-off run, then the project's own checks of what it does not measure.
-# make signoff judges the routed database of the flow (6_final); make release judges the ECO stage's
-# release database. Both run the own checks on the database that sign-off judged, with that run's SPEF.
-# Each whole run adds its figures to runs/signoff.csv.
+# make signoff builds through the ECO stage and judges the release database, which is the one handed off.
+# make signoff-6-final judges the flow's routed database before the ECO stage. Both run the own checks on
+# the database that sign-off judged, with that run's SPEF. Each whole run adds its figures to runs/signoff.csv.
 SIGNOFF_RECORD = --record
 
-signoff: final
-	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
-	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
-	  VT_DESIGN=$(BUILD)/6_final.odb SCAN_DESIGN=$(RESULTS)/6_final.v FINAL_DB=$(BUILD)/6_final.odb || status=1; \
-	exit $$status
-
-release: eco
+signoff: eco
 	signoff run signoff/txbf.toml -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
 	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
 	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb || status=1; \
+	exit $$status
+
+release: signoff
+
+signoff-6-final: final
+	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
+	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
+	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
+	  VT_DESIGN=$(BUILD)/6_final.odb SCAN_DESIGN=$(RESULTS)/6_final.v FINAL_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
 # CHECKS
@@ -295,6 +319,21 @@ FORCE:
 report-slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=report_slack \
 	  TXBF_DB=$(CURDIR)/$(or $(DB),$(BUILD)/placed.odb)
+
+# Boundary cell, port register and boundary wire of every port, with sign-off's SPEF where SPEF names one
+report-ports:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_ports.tcl RUN_LOG_NAME_STEM=report_ports \
+	  TXBF_DB=$(abspath $(or $(DB),$(BUILD)/release.odb)) TXBF_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
+	  TXBF_OUT=$(abspath $(or $(OUT),build/ports.tsv))
+
+# Buffers in series on every net of over 1,000 pins, and the arrival spread of scan_en at SS where SPEF names
+# sign-off's parasitics. The scan enable tree is built four buffers deep and repair adds repeaters on the root's long
+# wires, so a depth over 8 means that the net was rebuilt as a chain (57 deep after r14's tree step).
+FANOUT_DEPTH = 8
+check-fanout:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_fanout.tcl RUN_LOG_NAME_STEM=check_fanout \
+	  TXBF_DB=$(abspath $(or $(DB),$(BUILD)/release.odb)) TXBF_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
+	  TXBF_FANOUT_DEPTH=$(FANOUT_DEPTH)
 
 # Hold buffers of a database by capture pin, launch and clock leaf
 report-hold:

@@ -98,6 +98,49 @@ proc txbf_mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# The axi_clk tree is balanced against the core_clk flip-flops that exchange data with it, not against the whole tree.
+# In r14 the leaf balance raised the core_clk mean by 30 ps on estimates and the axi_clk tree followed it, while the
+# u_regs registers that capture the AXI requests sat just above the balance floor and kept their arrival, so the
+# crossing from u_axi/req_addr to u_regs/ru_read lost 13.6 ps of setup at SS.
+proc txbf_crossing_mean {} {
+  set pins [dict create]
+  foreach path [find_timing_paths -from [get_clocks axi_clk] -to [get_clocks core_clk] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [$path pin]]
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
+  foreach path [find_timing_paths -from [get_clocks core_clk] -to [get_clocks axi_clk] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[string match SDF* [get_property [get_cells -of_objects $start] ref_name]]} {
+      dict set pins [get_full_name $start] $start
+    }
+  }
+  # The searches above leave filtered arrivals behind, so an unfiltered search runs before the arrivals are read.
+  find_timing_paths -path_delay max -group_path_count 1
+  set total 0.0
+  set count 0
+  foreach pin [dict values $pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no core_clk flip-flop on a path to or from axi_clk"
+  }
+  puts [format "clock: %d core_clk flip-flops exchange data with axi_clk, mean arrival %.1f ps" $count [expr {$total / $count}]]
+  return [expr {$total / $count}]
+}
+
 set port [$block findBTerm axi_clk]
 lassign [$port getFirstPinLocation] found root_x root_y
 # The placement estimate reads the axi_clk tree early: in r08 the routed axi_clk tree came out 27.7 ps later against
@@ -105,10 +148,10 @@ lassign [$port getFirstPinLocation] found root_x root_y
 # therefore stop with axi_clk estimated 28 ps ahead of core_clk, within one buffer (about 25 ps) above that.
 set routing_shift 28.0
 proc txbf_balance_axi {port root_x root_y routing_shift} {
-  set core_mean [txbf_mean_arrival core_clk]
+  set core_mean [txbf_crossing_mean]
   for {set count 0} {$count < 24} {incr count} {
     set gap [expr {$core_mean - [txbf_mean_arrival axi_clk]}]
-    puts [format "clock: axi_clk mean arrival %.1f ps ahead of core_clk" $gap]
+    puts [format "clock: axi_clk mean arrival %.1f ps ahead of the core_clk registers that it exchanges data with" $gap]
     if {$gap < 12.0 + $routing_shift} {
       break
     }
@@ -127,6 +170,14 @@ estimate_parasitics -placement
 
 # LEAF BALANCE OF core_clk
 puts "clock: [txbf_balance_leaves core_clk $::env(TXBF_CLOCK_WINDOW) 4] leaf delay buffers"
+
+# MACRO CLOCK PINS IN THE WINDOW
+# Each macro clock buffer is a twin of its leaf's driver but drives a single 25 fF pin, and in r14 the macros of store
+# slices 0 and 1 arrived up to 10.6 ps after the latest flip-flop on sign-off's parasitics, which set the tree's skew.
+# A macro whose pin arrives less than TXBF_MACRO_LEAD ahead of the flip-flops' late end gets its buffer a size up, up to
+# BUFx16f. Hanging the buffer one stage higher on the branch was tried on r14's placement: the added load on the upper
+# branch delayed the other macro of the pair by 47 ps on estimates, so the buffers are only resized.
+puts "clock: [txbf_macro_lead core_clk $macro_buffers $::env(TXBF_MACRO_LEAD) 4] macro clock buffer changes"
 read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

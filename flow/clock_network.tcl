@@ -289,3 +289,41 @@ proc txbf_balance_leaves {clock window_ps rounds} {
   estimate_parasitics -placement
   return $added
 }
+
+proc txbf_macro_lead {clock macro_buffers lead_ps rounds} {
+  set block [ord::get_db_block]
+  set bigger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+  set changes 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set all {}
+    dict for {name arrivals} [txbf_leaf_arrivals $clock] {
+      lappend all {*}$arrivals
+    }
+    set late_end [txbf_percentile $all 0.999]
+    set changed 0
+    dict for {macro buffer_name} $macro_buffers {
+      set arrival [get_property [get_pins $macro/clk] arrival_max_rise]
+      set buffer [$block findInst $buffer_name]
+      set master [[$buffer getMaster] getName]
+      puts [format "clock: %s round %d, %s clk at %.1f ps, %.1f ps ahead of the late end, by %s" \
+        $clock $round $macro $arrival [expr {$late_end - $arrival}] $master]
+      if {$arrival <= $late_end - $lead_ps} {
+        continue
+      }
+      if {![dict exists $bigger $master]} {
+        puts "clock: $macro clk stays late, its buffer is the largest"
+        continue
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [dict get $bigger $master]]
+      incr changed
+    }
+    incr changes $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $changes
+}

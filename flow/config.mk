@@ -83,6 +83,8 @@ export TXBF_CLOCK_SLEW = 55
 # routed trees by 100.4 and 92.9 ps in sign-off, as much as their estimates or less; one BUFx8 stage adds about 20 ps,
 # so a window of 40 leaves the estimate near 56 ps.
 export TXBF_CLOCK_WINDOW = 40
+# Lead of the macro clock pins over the flip-flops' late end, in ps at SS on placement estimates.
+export TXBF_MACRO_LEAD = 15
 
 # TIMING REPAIR
 # Setup is repaired to 40 ps over the constraint after the tree and again after global routing: r09's worst path

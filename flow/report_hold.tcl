@@ -1,8 +1,10 @@
 read_db $::env(TXBF_DB)
 set block [ord::get_db_block]
 
+# The resizer names a hold buffer holdN inside the module of the pin that it protects, so in r14 2,592 of the 4,437
+# hold buffers after the tree were named u_store/holdN and the like.
 proc txbf_hold_buffer {inst} {
-  return [string match hold* [$inst getName]]
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
 }
 
 proc txbf_launch {net} {
