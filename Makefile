@@ -223,9 +223,10 @@ SIGNOFF_RECORD = --record
 
 signoff: eco
 	signoff run signoff/txbf.toml -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
+	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports BENCH_LOGS=build/signoff/txbf \
 	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
-	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb || status=1; \
+	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb \
+	  DB=$(BUILD)/release.odb SPEF=build/signoff/txbf/parasitics/SS.spef || status=1; \
 	exit $$status
 
 release: signoff

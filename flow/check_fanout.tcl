@@ -67,19 +67,22 @@ if {![llength $trees]} {
 }
 
 # SCAN ENABLE ARRIVAL
-# With sign-off's SPEF, scan_en is timed as a free input at SS without derates, and the spread of its arrivals
-# at the scan enable pins is reported.
+# With sign-off's SPEF, scan_en is timed from its input delay at SS without derates, and the spread of its
+# arrivals at the scan enable pins is reported.
 if {[info exists ::env(TXBF_SPEF)] && $::env(TXBF_SPEF) ne ""} {
-  set ::env(TXBF_SCAN_FREE) 1
+  unset -nocomplain ::env(TXBF_SCAN_FREE)
   set ::clock_tree_built 1
   read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
   read_spef -corner slow $::env(TXBF_SPEF)
   unset_timing_derate
+  report_checks -from [get_ports scan_en] -path_delay max -format end > /dev/null
   set arrivals {}
   foreach pin [get_pins -hierarchical */SE] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
+    # A pin that no path reaches reads an infinite arrival.
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       lappend arrivals $arrival
     }
   }
