@@ -164,7 +164,7 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) 
 VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-parasitics views-files views-bad views-final
+.PHONY: views-parasitics views-files views-bad views-model-bad views-final
 
 views: eco
 	$(MAKE) --no-print-directory views-parasitics
@@ -206,6 +206,13 @@ views-files:
 	  --gds $(VIEWS)/txbf.gds --netlist $(VIEWS)/txbf.v --liberty $(VIEWS_LIBERTY) --sdc $(VIEWS_SDC) \
 	  --pin-map $(VIEWS)/txbf_pins.rst --work $(VIEWS_WORK)
 	ls -l $(VIEWS)
+
+# A small model whose clock-to-output arc at chain_valid is 10 ps short of flat timing
+views-model-bad:
+	rm -rf $(VIEWS_WORK)/model_bad && mkdir -p $(VIEWS_WORK)/model_bad
+	$(EXPECT_FAIL) tests/cases/views_model_bad.expect -- \
+	  $(PYTHON_EXE) flow/views_model_check.py --views tests/cases/views_model_bad --work tests/cases/views_model_bad \
+	    --database tests/cases/views_model_bad --corners ss --out $(VIEWS_WORK)/model_bad/txbf_model_check.rst
 
 # A small abstract and GDS whose pins disagree with their database
 views-bad:

@@ -17,7 +17,7 @@ CLOCK_TREE_SPEF ?= $(if $(findstring release,$(CLOCK_TREE_DB)),$(BUILD)/results/
 
 checks: check-xreset check-scan-shift check-clock-tree check-vt-share check-bench-figures
 
-checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad
+checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad views-model-bad
 
 # FOUR-STATE RESET
 check-xreset:

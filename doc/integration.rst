@@ -323,19 +323,36 @@ drivers and OCV. The following ports differ:
   took about 3 ns at SS in r09, so scan capture runs at the shift clock.
 * ``VDD`` and ``VSS`` appear as plain pins without arcs.
 
-The clock-to-output arcs follow the port buffer alone and leave out the wire
-from the buffer to the pin, which the SoC's load slows too. In the views of
-release 1.1 (r14) they are up to 45.4 ps short of flat timing at SS, at
-``chain_data[5]`` (31.3 ps at TT, 24.0 ps at FF), and setup and hold agree
-within 1.0 ps; in release 1.0 (r11) the figures were 42.5 ps at
-``chain_data[5]`` and 0.7 ps. In r09 they were 0.7 to 40.2 ps short of flat
-timing at 10 fF, most at ``scan_out[2]`` at SS, and 25.5 ps at
-``chain_data[0]``, whose buffer stands 55 um from its pin. Setup and hold
-agreed with flat timing within 0.9 ps at every input and
-corner. The SoC should time the boundary paths flat, with the netlist and
-SPEF, or allow that much on the outputs. The comparison is in
-runs/views_model_check.rst, and ``txbf_model_check.rst`` repeats it for the
-database that the views come from.
+``write_timing_model`` builds each clock-to-output table from the arrival at
+the pin with no load, to which it adds the port buffer's own delay at each load
+of the table. That leaves out the wire from the buffer to the pin, which the
+SoC's load slows too, and the slew at the pin. ``flow/views.tcl`` therefore
+times every output flat in the same session, once for each of the seven loads
+of the tables (1.44 to 92.16 fF) set on all outputs, with the corner's SPEF,
+no derates and no input driver. ``flow/views_clock_output.py`` writes the
+latest rise and fall arrival after the clock edge at the block's clock pin, and
+the slew at the pin, into the tables. The tables thus hold the boundary wire at
+the corner's parasitics whatever its length, and the output pins declare no
+capacitance, because a timing tool adds a pin's capacitance to the load of its
+net and would count the wire twice. The setup and hold arcs need no such step,
+since they are timed from the pin and include the wire to the first cell (at
+most 1.0 ps with the pin driven ideally).
+
+``flow/views_model_check.py`` reads each table at 10 fF plus the pin's own
+capacitance, as ``sta`` does, and holds setup, hold and clock to output to
+2 ps of flat timing at every port and corner. In the models of release 1.1's
+database rebuilt at commit e462253, with that rebuild's sign-off SPEF (runs/r15,
+section Timing models), clock to output lies within 0.2 ps of flat timing at
+SS, TT and FF, and setup and hold within 1.0 ps. ``txbf_model_check.rst``
+repeats the comparison for the database that the views come from.
+
+The models handed over with release 1.1 (r14) were built before this step.
+They declare the boundary net's capacitance on each output pin (up to
+15.9 fF), and read that way their clock-to-output arcs are up to 7.6 ps short
+of flat timing at SS, 9.1 ps at TT and 10.9 ps at FF, all at
+``chain_data[21]``. The 45.4 ps given for them before came from reading the
+tables at 10 fF alone. The SoC should allow that much on the outputs while it
+uses those models.
 
 
 Estimates

@@ -26,7 +26,8 @@ unset_case_analysis [get_ports scan_en]
 # write_timing_model sets the port loads aside, so the parasitics are read with the loads already cleared.
 set_load 0 [all_outputs]
 read_spef $::env(VIEW_SPEF)
-write_timing_model -library_name txbf_$corner $::env(VIEW_DIR)/txbf_$corner.lib
+set model $::env(VIEW_WORK)/txbf_${corner}_model.lib
+write_timing_model -library_name txbf_$corner $model
 
 # FLAT TIMING OF THE PORT PATHS
 # The same paths at the specification's port load of 10 fF. A few are also reported with the derates, which the
@@ -54,3 +55,41 @@ foreach port [all_inputs -no_clocks] {
 foreach port [all_outputs] {
   report_checks -to $port -path_delay max -format json >> $report
 }
+
+# CLOCK TO OUTPUT AT THE LOADS OF THE TABLES
+# write_timing_model adds only the port buffer's own delay for load beyond its own, which leaves out the wire
+# from the buffer to the pin and the slew at the pin. Every output is therefore timed flat at each load of the
+# tables, without derates, and the tables are written again from those figures.
+set file [open $model]
+set text [read $file]
+close $file
+set loads {}
+foreach {index values} [regexp -all -inline {index_1\("([^"]+)"\)} $text] {
+  lappend loads {*}[split [string map {" " ""} $values] ,]
+}
+set loads [lsort -real -unique $loads]
+
+set folder $::env(VIEW_WORK)/clock_output_$corner
+file delete -force $folder
+file mkdir $folder
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $::env(VIEW_SPEF)
+  foreach transition {rise fall} {
+    set report $folder/${transition}_$load.json
+    foreach port [all_outputs] {
+      foreach clock [all_clocks] {
+        report_checks -rise_from $clock -${transition}_to $port -path_delay max -format json >> $report
+      }
+    }
+  }
+}
+
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python $::env(TXBF_ROOT)/flow/views_clock_output.py --model $model --reports $folder \
+  --out $::env(VIEW_DIR)/txbf_$corner.lib >@ stdout 2>@ stderr
+
+# READ BACK
+# The library that write_timing_model made is still loaded under the same name.
+suppress_message STA 1140
+read_liberty $::env(VIEW_DIR)/txbf_$corner.lib

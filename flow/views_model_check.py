@@ -24,6 +24,9 @@ def liberty_arcs(path):
         text = file.read()
     arcs = {}
     for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{(.*?)(?=\n\s*(?:pin|bus)\(|\Z)', text, re.S):
+        # A tool adds the pin's own capacitance to the load of the net that it drives.
+        capacitance = re.search(r"\bcapacitance\s*:\s*([0-9.]+);", pin.group(2))
+        load = LOAD + (float(capacitance.group(1)) if capacitance else 0.0)
         for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", pin.group(2), re.S):
             body = timing.group(1)
             clock = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
@@ -37,8 +40,8 @@ def liberty_arcs(path):
                     loads = [float(value) for value in table.group(1).split(",")]
                     delays = [float(value) for value in table.group(2).split(",")]
                     # Below the first load of the table the first step is extended.
-                    index = max(0, min(len(loads) - 2, sum(load <= LOAD for load in loads) - 1))
-                    share = (LOAD - loads[index]) / (loads[index + 1] - loads[index])
+                    index = max(0, min(len(loads) - 2, sum(value <= load for value in loads) - 1))
+                    share = (load - loads[index]) / (loads[index + 1] - loads[index])
                     values.append(delays[index] + share * (delays[index + 1] - delays[index]))
             else:
                 values = [float(value) for value in re.findall(r'values\("([^"]+)"\)', body)]
@@ -90,6 +93,7 @@ def main():
 
     rows = []
     summary = []
+    failures = []
     worst = 0.0
     for corner in args.corners:
         try:
@@ -119,22 +123,25 @@ def main():
             low, low_port = min(found)
             high, high_port = max(found)
             summary.append((corner.upper(), check, str(len(found)), f"{low:+.1f} ({low_port})", f"{high:+.1f} ({high_port})"))
-            if check != "clock to output":
-                worst = max(worst, -low, high)
+            worst = max(worst, -low, high)
+            for difference, port in (low, low_port), (high, high_port):
+                if abs(difference) > TOLERANCE:
+                    failures.append(f"{corner.upper()} {check} at {port} is {difference:+.1f} ps from flat timing")
 
-    lines = [f"Timing model against flat timing of {args.database}, in ps. Clock to output at {LOAD:g} fF.", ""]
+    lines = [f"Timing model against flat timing of {args.database}, in ps. Clock to output at {LOAD:g} fF beyond the "
+             "output's own capacitance.", ""]
     lines += table(("Corner", "Port", "Clock", "Figure", "Model", "Flat", "Flat, 5% derates", "Model - flat"), rows)
     lines += ["", "Model less flat timing without derates, over every port path:", ""]
     lines += table(("Corner", "Figure", "Paths", "Lowest", "Highest"), summary)
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
 
-    # The model's clock to output follows the port buffer alone, and leaves out the wire from the buffer to the pin.
-    # It is reported here, and only setup and hold are held to the tolerance.
-    if worst > TOLERANCE:
-        fail(f"setup or hold of the model differs from flat timing by up to {worst:.1f} ps, see {args.out}")
-    print(f"PASS views_model_check: setup and hold of the model within {worst:.1f} ps of flat timing at every port "
-          f"({', '.join(args.corners)}), see {args.out}")
+    for failure in failures:
+        print(f"FAIL views_model_check: {failure}, over the {TOLERANCE:g} ps tolerance")
+    if failures:
+        fail(f"the model differs from flat timing, see {args.out}")
+    print(f"PASS views_model_check: setup, hold and clock to output of the model within {worst:.1f} ps of flat timing "
+          f"at every port ({', '.join(args.corners)}), see {args.out}")
 
 
 def table(header, rows):
