@@ -813,6 +813,24 @@ chains followed placement alone, 3,154 of the 5,573 hold buffers after the
 tree sat on scan links between flops of different leaves (``make
 report-hold``).
 
+``scan_en`` reaches 7,762 pins (7,733 scan flops and 29 clock gates), more
+than any other net of the block; the only other net of over 1,000 pins in the
+synthesized netlist is ``core_clk``, which gets its tree from the tree
+builder. Left to timing repair, ``scan_en`` became a chain up to 57 buffers
+deep on r14's tree step database, with its arrivals spread over 4.0 ns at
+SS. The flow therefore builds its tree from the placement before repair
+(``flow/scan_enable.tcl``). The buffers that timing-driven placement put on
+the net are removed, the pins are cut by recursive bisection into groups of
+at most 24 nearby pins, each group gets a ``BUFx4`` at its centroid, the
+buffers are grouped again by 12 under ``BUFx8`` and by 8 under ``BUFx12``,
+and the port buffer beside the pin, sized to ``BUFx16f``, drives the four
+``BUFx12``. That is 324, 27 and 4 buffers, four in series from the pin to
+every load. Repair then adds one or two repeaters on the root's long wires
+to the southern branches, so a pin sees five or six buffers in series. ``make
+check-fanout`` lists every net of over 1,000 pins with its depth, fails above
+eight buffers in series, and reports the arrival spread of ``scan_en`` at
+SS on sign-off's SPEF.
+
 ``scan_mode`` selects the raw reset port in place of the synchronizer output,
 so the reset is controllable from the pins during test. ``scan_en`` drives the
 test enable of every clock gate. In the RTL the scan inputs are unused and the
@@ -847,7 +865,13 @@ default, because the trees route on the upper layers.
 * ``axi_clk`` clocks 161 registers and ``core_clk`` about 7,600, so the
   ``axi_clk`` tree comes out some 250 ps shorter. Buffers are added at its root
   until its mean arrival at the slow corner, as estimated after placement, is
-  less than 40 ps ahead of ``core_clk``'s: in r08 the routed ``axi_clk`` tree
+  less than 40 ps ahead of the mean of the ``core_clk`` flip-flops that
+  exchange data with it (about 1,400, found from the timing paths between
+  the clocks). In r14 the target was the mean of the whole ``core_clk`` tree,
+  which the leaf balance raised, and the ``u_regs`` flip-flops that capture
+  the AXI requests kept their arrival near the balance floor, so the worst
+  path of the block (``u_axi/req_addr`` to ``u_regs/ru_read``, about 780 ps
+  of logic through the RU map tables) lost 13.6 ps of setup. In r08 the routed ``axi_clk`` tree
   came out 27.7 ps later against ``core_clk`` than this estimate, and its worst
   setup paths ran from ``axi_clk`` into ``core_clk``, so the estimate aims 28 ps
   early. Paths between the two clocks then see only the skew of the two trees, and
@@ -896,15 +920,38 @@ average more than 40 ps (``TXBF_CLOCK_WINDOW``) ahead of the tree's late end
 on placement estimates at SS gets one more buffer stage, a twin of its
 driver, in front of its registers, and the arrivals are read again, for up
 to four rounds. Only the registers and the tree builder's dummy loads move
-behind the new stage. The ``axi_clk`` tree is then delayed again to the new
-``core_clk`` mean.
+behind the new stage. The ``axi_clk`` tree is then delayed again to its new
+target.
+
+The macro clock pins count in the skew as well. In r14 the leaf balance read
+only flip-flops, and the macros of store slices 0 and 1 arrived up to
+10.6 ps after the latest flip-flop on sign-off's parasitics, which took the
+skew to 62.8 ps. After the leaf balance, every macro clock buffer whose pin
+arrives less than 15 ps (``TXBF_MACRO_LEAD``) ahead of the flip-flops' late
+end on estimates is sized up, at most to ``BUFx16f``, for up to four rounds.
+On estimates the routed macro pins came out about 7 ps earlier against the
+flip-flops than on placement estimates in r14, so a pin that ends within a
+few picoseconds of the late end on estimates stays inside the flip-flops'
+window once routed. Moving a buffer one stage up its branch was tried on
+r14's placement and dropped: the extra load on the upper branch delayed the
+other macro of the pair by 47 ps.
 
 Repair after placement buffers every net of more than 32 loads. In r09 one
 ``BUFx10`` drove 102 loads of a CSD sine table from the phase registers, and
-the worst setup path at SS ran through it. Setup is repaired to 30 ps over
+the worst setup path at SS ran through it. Setup is repaired to 40 ps over
 the constraint after the tree and again after global routing, because the
 worst path of r09 lost 17.7 ps between global routing and sign-off's
-extraction.
+extraction and r10's, repaired to 30 ps, lost 28.6 ps.
+
+Hold is repaired with a margin of 15 ps after the tree and after global
+routing. The resizer names each hold buffer ``holdN`` inside the module of the
+pin that it protects, so ``make report-hold`` counts every cell named so at any
+level of the hierarchy. Until r14 it counted only the top level, and its
+figure of 1,845 after r14's tree left out the buffers inside the units:
+r14's tree step database holds 4,437, as the resizer's own line says, 2,592
+of them in the units (1,919 in ``u_store``, most in front of the macro
+inputs, which need about 50 ps of hold). The earlier runs' figures were
+counted the old way, and their databases are gone, so they stay as recorded.
 
 Floorplan
 =========
@@ -1036,6 +1083,23 @@ east:
 Pins follow the data flow. ``tone_*`` and ``fb_*`` are on the west edge,
 ``chain_*`` on the east edge, and ``s_axi_*``, the clocks, the resets and the
 scan ports on the north edge.
+
+Every port has a buffer of its own, and that buffer stands beside its pin.
+The flow inserts the port buffers before global placement, which then pulls
+each one next to the logic behind it, so after placement
+(``flow/port_cells.tcl``) every buffer that is the only cell on a port net is
+moved beside its pin, before timing repair. In r14, without this step, the
+``chain_data`` buffers stood up to 80 um from the east edge, and that wire
+from the last cell to the pin is outside what a block timing model carries
+(the Liberty model's clock-to-output came out 45.4 ps fast at SS). The port
+registers stay where placement puts them. The ``chain_data`` registers sit
+beside the rotators, because the paths into them are the tight side (the
+output register stage, section Placed slack), while the port side has over
+250 ps to spare, and each register also feeds its own hold multiplexer.
+``chain_ready``'s register feeds the stall enables of the whole pipeline and
+stays next to them. ``make report-ports`` lists, for every port, its boundary
+cell and port register with their distances to the pin, and the boundary
+wire's delay at SS without derates on sign-off's SPEF.
 
 
 Power grid
@@ -1185,6 +1249,180 @@ The bench reads ``L`` from ``CONFIG`` and holds latency and rate to
 every ``L`` from 3 to 8 and prints each latency and rate. A short four-state
 simulation checks that no control output is unknown after reset, with
 ``chain_ready`` low during the reset.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants and a control draw of 20, and the bench must catch
+85% and 70% of them. In the draws of r13 and r14 three mutants survive and the
+mutant tool sets three of the control draw aside. Each changes nothing that a
+port can show, by the reasoning below, which the tool could not prove in its
+time. No better test has been written for them yet.
+
+* Survived: an inverted clock at a CSD table clock gate. Only a zero-delay
+  simulation can pass it, because the gate's output then rises with the clock.
+* Survived: bit 277 of the decoder's entry word stuck at 0. It is the
+  imaginary part of ``V[3][2]``, which is always zero, because the last row of
+  a Givens-coded V is real.
+* Survived: a CSD stage clock gate whose enable is stuck on. The register then
+  reloads the value it already holds.
+* Set aside: ``host_take`` stuck at 1 in the store's access flop. The macros
+  then read the held address in every cycle, which gives the word that the
+  held address already selects.
+* Set aside: the reset term of a sequencer clock gate stuck at 0. The pipeline
+  already advances once the output register is cleared.
+* Set aside: ``emit`` stuck at 1 in the load condition of the decoder's
+  ``dec_entry``. The store reads ``dec_entry`` only while ``dec_wr`` is high,
+  and every ``dec_wr`` comes with a fresh load from the same ``out_group``,
+  which changes only on a real emit.
+
+
+ECO 1: saturating feedback counts
+=================================
+
+ECO 1 changes the function of release 1.2 in two registers and nowhere else.
+Both counts of ``FB_COUNT`` stop at 65535 instead of wrapping, so that
+firmware, which reads them as totals since the last core reset, never takes a
+wrapped count for a small one. A core reset still clears them. ``CONFIG``
+[31:24] reads version 2, and its reset value becomes 0x02000004 at ``L`` = 4.
+Ports, pins, port budgets and every other register stay as in release 1.2.
+
+The frozen RTL, bench and scripts stay as they are, so that ``make`` still
+rebuilds release 1.2. The RTL and bench changes are patches in ``eco/eco1``,
+which ``make eco1-sources`` applies to a copy under ``build/eco1``.
+``eco/eco1/design.json`` describes that copy, and ``signoff/txbf_eco1.toml``
+is the ECO's own sign-off configuration, with the same locked limits, the
+synthesis of the patched RTL (``make eco1-synth``) and the ECO's database
+``build/eco1/eco1.odb``. The netlist change below is made by a script on the
+release database.
+
+Netlist change
+--------------
+
+In the synthesized netlist each count is a chain of OR gates over the inverted
+flip-flop outputs, into which the feedback pulse enters at the bottom. The
+inverted ``fb_decoded`` drives three pins of the chain (``u_regs`` cells
+``_4422_``, ``_4459_`` and ``_4468_``) and ``fb_decoded`` itself one
+(``_4465_``). The inverted ``fb_dropped`` drives six (``_4473_``, ``_4500_``,
+``_4508_``, ``_4510_``, ``_4513_`` and ``_4515_``). The same inverters also feed
+``FB_EVENTS``, which must keep the raw pulse.
+
+We keep each chain and gate its input. A new signal, low only while the pulse
+is high and the count is below 65535, takes the place of the inverted pulse at
+those pins. It comes from three OR5 over the inverted flip-flop outputs, two of
+whose inputs are OR2 outputs of the chain that do not depend on the pulse
+(``_4423_`` and ``_4424_`` for the decoded count, ``_4471_`` and ``_4472_`` for
+the dropped count), and one OAI21 that adds bit 15 and the pulse. One inverter
+gives the decoded count's one pin of true polarity.
+
+Version 1 sets read data bit 24 for ``CONFIG``, version 2 sets bit 25. The
+``CONFIG`` decode (``_3841_``, an AND3 of select bits [2:0] = 010) enters bit
+24 at pin B of the AO21 ``_3842_``, whose output the AO32 ``_3843_`` gates
+with the inverted select bit 3. Pin B takes select bit 3 instead, which that
+AO32 masks, so the term leaves bit 24 with no cell removed. Bit 25 gains it
+through one new AO21 of the decode, the inverted select bit 3 and the existing
+``FB_STATUS`` and ``FB_COUNT`` term (``_3820_``), in front of pin B2 of the
+AO222 ``_3821_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Added cell
+     - Count
+     - Use
+   * - ``OR5x1_ASAP7_75t_R``
+     - 6
+     - all-ones detect, three for each count
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - gated count step of each count
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - true polarity of the decoded count's step
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - ``CONFIG`` term of read data bit 25
+
+A resynthesized cone needs far more. The patched RTL synthesizes the next
+state of the two counts into 53 and 54 cells of their own and the two read
+data bits into 18 each, where release 1.2 has 47, 48, 19 and 13. Swapping the
+cones would remove 127 cells and add 143, so we take the hand-written edit. We
+tried it on the synthesized ``txbf_regs``. Yosys proved it equal to the
+synthesis of the patched RTL register by register, and all twelve bench runs
+passed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Size, stated before the run
+     - Planned
+     - Made of
+   * - ``cells_added``
+     - 10
+     - the cells above
+   * - ``cells_removed``
+     - 0
+     - none
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - the script locks unchanged cells during placement
+   * - ``nets_rerouted``
+     - 46
+     - 10 new nets and 36 whose pins change: 24 flip-flop outputs and 4 OR2 outputs that feed the detect, the two buffered pulses, the two inverted pulses and 4 nets of the ``CONFIG`` edit
+
+Targets
+-------
+
+The ECO's sign-off holds the block to the same limits as release 1.2. Its
+``[frozen]`` table compares the ECO's database with ``build/txbf/release.odb``
+and keeps ports, pins, pin order, outline, clock tree and placement. The ECO
+adds no flip-flop and removes no cell, so the exception list is expected to
+hold only what the round's own steps change, and it is filled once the script
+exists.
+
+The patched bench adds one run, ``+test=fb_saturate``, and every other run
+checks version 2 in ``CONFIG``. No other expectation of the frozen runs
+changes, because none of them reaches 65535 reports. The run uses the shortest
+valid report (one group at ``Nc`` = 1 and codebook (2,4), a header and one
+data beat, 50 cycles from header to count) and short reports, each a header
+beat with ``fb_last`` that is dropped at that beat. It covers each count
+saturating alone and both together, past 65535 and further, a report ending
+at 65534 and at 65535, a core reset in mid-count and at saturation with
+``FB_COUNT`` read from the first cycle after it, and the ``CONFIG`` value. It
+takes about 3.5 million cycles and 16 s of RTL simulation, and all twelve runs
+take 17 to 18 s. With the frozen counts it fails at the dropped report that ends at
+65535.
+
+``make eco1-signoff-fn`` runs lock, design, bench, coverage and mutants on the
+ECO's configuration. It passed in 14.5 minutes at four threads, and the same
+sign-off command in 17.4 minutes in an earlier run, nearly all of it in the
+mutants, while a routing run shared the machine. Its draw over the whole design is release 1.2's with one mutant on a
+changed line, and gives the same figures (27 of 30, and 20 of 20 in control
+logic) and the same three survivors.
+
+To draw on the changed logic, ``eco/eco1/mutants_regs.toml`` keeps every other
+module free of mutants, so the draw falls in ``txbf_regs`` and the top, which
+the tool cannot keep. ``make eco1-mutants-regs`` draws it with the default
+seed and seeds 1 to 7, in about 21 minutes. These eight draws put 24 mutants
+on the two counts and the ``CONFIG`` read, and every one was caught. Four of
+them show only beyond 64 reports, so only ``+test=fb_saturate`` catches them:
+
+* the decoded count's limit compare stuck at 1, which makes the count wrap,
+* bit 10 of the decoded count's increment stuck at 0,
+* bit 6 of the dropped count's increment stuck at 0,
+* bit 14 of the dropped count's next value stuck at 0.
+
+The same draws leave one to six survivors each in register logic that the ECO
+does not touch (``read_capture_valid`` inverted, or ``decode_valid`` stuck at
+1 as the load of ``execute_index``, for example). The draw of seed 1 keeps 25
+of 30 and falls under the 85% bar for that reason, so the target fails.
+
+Gate simulation, equivalence, timing and layout wait for the ECO's database.
+The detect adds up to four gate levels in front of each count's chain, on paths
+between registers of ``u_regs`` and ``u_decoder`` or ``u_ingest``, which have
+not been timed yet.
 
 
 References

@@ -5,3 +5,4 @@ date,commit,L,tone_rate_mtps,latency_cycles,report_load_us
 2026-12-21,ae6d9a5,4,265.7,13,8.462
 2026-12-21,fe338dd,4,265.7,13,8.462
 2026-12-21,96f3d17,4,265.7,13,8.462
+2026-12-21,51e44ce,4,265.7,13,8.462

@@ -177,6 +177,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,422
      - 11,805
+   * - `r15_release_1_2 <r15_release_1_2.rst>`__
+     - 51e44ce
+     - make signoff from an empty build folder to the release database: SIGNOFF PASS; port buffers at their pins, scan enable tree, macro clock buffers resized; core_clk skew 51.4 ps at SS with the macros; release 1.2
+     - +10.0 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +22.7 at SS, +5.6 at FF
+     - 0
+     - 0
+     - 87,171
+     - 11,748
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

@@ -4,16 +4,16 @@ txbf,bench_report_load_us,8.462
 txbf,bench_tone_rate_mtps,265.7
 txbf,bench_workload_end_ns,17459.8
 txbf,bench_workload_start_ns,9742.6
-txbf,cell_area_um2,11805.1
+txbf,cell_area_um2,11748
 txbf,core_area_um2,41849.5
 txbf,die_area_um2,43686.8
 txbf,excepted_endpoints,1228
 txbf,exceptions,12
-txbf,hold_slack_ns,0.006002
+txbf,hold_slack_ns,0.005593
 txbf,max_delays_ns,12.823
 txbf,period_ns,0.941
-txbf,power_mw,60.2354
-txbf,setup_slack_ns,0.016102
+txbf,power_mw,60.3392
+txbf,setup_slack_ns,0.010001
 txbf,synth_cells,82776
 txbf,timed_endpoints,33432
-txbf,wire_length_um,518953
+txbf,wire_length_um,519826
