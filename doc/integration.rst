@@ -15,7 +15,7 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views`` from the release database
-(``build/txbf/release.odb``), after ``make release``. It runs sign-off's own
+(``build/txbf/release.odb``), after ``make signoff``. It runs sign-off's own
 extraction into ``build/views_parasitics``, a folder that later sign-off runs
 leave alone.
 
@@ -58,12 +58,13 @@ Before the target passes, it reads every view back:
 * ``sta`` reads each SDC with the netlist and the SS parasitics alone, and
   must find the same worst setup and hold slack as the sign-off constraints
   on the same database.
-* The setup and hold arcs of the models must lie within 2 ps of flat timing
-  at every port.
+* The setup, hold and clock-to-output arcs of the models must lie within 2 ps
+  of flat timing at every port.
 
-Release 1.1 is the release database of run r14, written by ``make release``,
+Release 1.2 is the release database of run r15, written by ``make signoff``,
 and its views were built by ``make views`` and checked as described in
-runs/r14_leaf_balance.rst. Release 1.0, the routed database of run r11
+runs/r15_release_1_2.rst. Release 1.1 was the release database of run r14
+(runs/r14_leaf_balance.rst). Release 1.0, the routed database of run r11
 (``6_final``), was handed over before the ECO round had produced a release
 database; its views were checked as described in runs/r11_release.rst, and
 runs/views_model_check.rst holds the same checks on the routed databases of
@@ -101,10 +102,11 @@ paths. We therefore ask for the following.
 * Balance the SoC's trees so that the two clocks reach each instance's pins in
   phase. ``txbf_clock_crossing.tsv`` gives the slack that the paths between
   the clocks leave for skew at each corner.
-* In release 1.1 (r14) ``axi_clk`` may arrive at most 24.1 ps before
+* In release 1.2 (r15) ``axi_clk`` may arrive at most 35.7 ps before
   ``core_clk`` (hold from ``axi_clk`` into ``core_clk`` at FF) and at most
-  16.1 ps after it (setup from ``axi_clk`` into ``core_clk`` at SS, which
-  is also the block's worst setup path). The figures of each corner are in
+  10.0 ps after it (setup from ``axi_clk`` into ``core_clk`` at SS, which
+  is also the block's worst setup path). In release 1.1 (r14) the figures
+  were 24.1 and 16.1 ps. The figures of each corner are in
   the views' ``txbf_clock_crossing.tsv``; runs/views_model_check.rst gives
   those of r09.
 
@@ -165,7 +167,8 @@ All signal pins lie on the die edge, as placed by the flow: the stream inputs
 on the west edge on M4, the chain outputs on the east edge on M4, and AXI,
 clocks, resets and test on the north edge on M5. Each pin is 24 nm wide and
 84 nm deep, on its track at the die edge. The table below was written by
-``flow/views_check.py`` from the release database of run r14 (release 1.1).
+``flow/views_check.py`` from the release database of run r14 (release 1.1),
+and r15's views (release 1.2) give the same map.
 ``make views`` writes it again as ``txbf_pins.rst`` for the database that it
 builds from, and ``txbf_pins.tsv`` gives every pin shape. Positions are pin
 centres along the edge in um, y on the west and east edges and x on the north
@@ -253,9 +256,9 @@ SoC's bumps to the cells, and the drops of the two levels add. We take 1.0%
 per rail (6.3 mV) as the block's share, which leaves 2.0% (12.6 mV) for the
 SoC's grid down to the block's M9 pins.
 
-* Sign-off of r14's release database (release 1.1) measured 0.90% (6.27 mV)
-  on ``VDD`` and 0.79% (5.55 mV) on ``VSS`` inside the block (r10: 0.88%
-  and 0.90%), fed at every M9 strap over its whole length. These figures are
+* Sign-off of r15's release database (release 1.2) measured 0.85% (5.98 mV)
+  on ``VDD`` and 0.82% (5.73 mV) on ``VSS`` inside the block (r14: 0.90%
+  and 0.79%), fed at every M9 strap over its whole length. These figures are
   estimates, because the macros' power comes from their Liberty (1.5 mW each
   is assumed).
 * The SoC should therefore hold every strap of both rails at its supply, best
@@ -319,8 +322,9 @@ drivers and OCV. The following ports differ:
 * ``scan_mode`` has no arc, because it is held by case analysis in every mode.
 * ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no arc, because the
   block ignores them (interface, section Registers).
-* ``scan_en`` has setup and hold arcs, but its buffer chain inside the block
-  took about 3 ns at SS in r09, so scan capture runs at the shift clock.
+* ``scan_en`` has setup and hold arcs. Inside the block it drives a tree of
+  five to six buffers in series, whose arrivals spread over 165.2 ps at SS
+  (r15). Scan capture runs at the shift clock.
 * ``VDD`` and ``VSS`` appear as plain pins without arcs.
 
 ``write_timing_model`` builds each clock-to-output table from the arrival at
@@ -375,7 +379,7 @@ Scan
 ====
 
 The block has eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain
-7 the ``axi_clk`` flops, so no chain crosses between clocks. In release 1.1 the
+7 the ``axi_clk`` flops, so no chain crosses between clocks. In release 1.2 the
 core chains hold 1,081 or 1,082 flops and the AXI chain 161. ``txbf_scan.rst``
 gives the chains of the database that the views come from, and
 ``txbf_scan_order.tsv`` gives every flop in shift order with its inversion.
@@ -411,14 +415,11 @@ The model and its vectors are described in the reference model document
 Status
 ======
 
-Release 1.1 is signed off. It is the release database of run r14, which
-``make release`` judged as a whole at commit 96f3d17: SIGNOFF PASS with 28
-checks passed, and the project's own checks passed on the same database.
-Skew of ``core_clk`` is 62.8 ps at SS over its flip-flops and macro clock
-pins, 2.8 ps over the 60 ps aim of the specification, which is not a limit
-of sign-off; the flip-flops alone spread 52.2 ps. It stands in
-``signoff/pending`` as an own row with its figure. The README's status
-section gives the figures against each target, the run behind each, and the
-weaknesses that have no target of their own. Release 1.0, the routed
-database of r11, was not signed off (clock pin slew at TT, 74.9 ps at 14
-register clock pins); release 1.1 replaces it.
+Release 1.2 is signed off. It is the release database of run r15, which
+``make signoff`` built from an empty build folder at commit 51e44ce and judged
+as a whole: SIGNOFF PASS with 28 checks passed, and the project's own checks
+passed on the same database. Skew of ``core_clk`` is 51.4 ps at SS over its
+flip-flops and macro clock pins, within the 60 ps aim of the specification.
+The README's status section gives the figures against each target and the
+open items. Release 1.1 (r14) was also signed off; release 1.2 replaces it.
+Release 1.0, the routed database of r11, was not signed off.

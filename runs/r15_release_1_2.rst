@@ -346,3 +346,81 @@ empty build folder at commit 51e44ce gave SIGNOFF PASS and every own check
 passed. The macro clock resizing and the leaf balance bring the skew with
 the macros within the aim, the scan enable is a tree of five to six buffers
 in series, and no port carries a long boundary wire.
+
+Hand-off views of release 1.2
+-----------------------------
+
+``make views`` at commit 76230ee, after ``make signoff`` in the same build
+folder (every stage kept, its stamps matched), built the views of the release
+database and read them back in 1,114 s:
+
+.. code-block:: text
+
+   PASS views_model_check: setup, hold and clock to output of the model within 1.0 ps of flat timing at every port (ss, tt, ff), see build/views/txbf_model_check.rst
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_tt.lib, txbf_ff.lib, txbf_func.sdc, txbf_shift.sdc)
+
+   Corner Figure          Paths Lowest                  Highest
+   SS     setup           254   -0.6 (s_axi_wdata[13])  +0.5 (fb_data[30])
+   SS     hold            254   -0.1 (s_axi_awaddr[15]) +0.1 (tone_data[50])
+   SS     clock to output 164   -0.1 (fb_ready)         +0.1 (s_axi_bvalid)
+   TT     setup           254   -1.0 (s_axi_wdata[3])   +0.2 (scan_in[7])
+   TT     hold            254   -0.1 (tone_data[67])    +0.1 (s_axi_awaddr[15])
+   TT     clock to output 164   -0.1 (chain_data[8])    +0.1 (chain_data[84])
+   FF     setup           254   -0.9 (s_axi_wdata[31])  +0.1 (fb_data[14])
+   FF     hold            254   -0.1 (s_axi_wstrb[1])   +0.1 (tone_data[11])
+   FF     clock to output 164   -0.1 (chain_data[92])   +0.1 (scan_out[6])
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Bytes
+   * - GDS
+     - ``txbf.gds``
+     - 126,131,468
+   * - abstract
+     - ``txbf.lef``
+     - 71,722
+   * - netlist with scan chains
+     - ``txbf.v``
+     - 14,110,233
+   * - scan description and shift order
+     - ``txbf_scan.rst``, ``txbf_scan_order.tsv``
+     - 2,759 and 362,995
+   * - Liberty at SS, TT and FF
+     - ``txbf_ss.lib``, ``txbf_tt.lib``, ``txbf_ff.lib``
+     - 332,817, 332,440 and 332,172
+   * - SPEF at SS, TT and FF (one set of extraction rules, so the three are equal)
+     - ``txbf_ss.spef``, ``txbf_tt.spef``, ``txbf_ff.spef``
+     - 142,330,981 each
+   * - SDC for integration
+     - ``txbf_func.sdc``, ``txbf_shift.sdc``
+     - 190,120 and 186,062
+   * - pin map
+     - ``txbf_pins.rst``, ``txbf_pins.tsv``
+     - 2,601 and 26,264, the same map as release 1.1
+   * - clock crossing slack
+     - ``txbf_clock_crossing.tsv``
+     - 401
+   * - model against flat timing
+     - ``txbf_model_check.rst``
+     - 6,490
+
+Slack between the clocks, from ``txbf_clock_crossing.tsv``, in ps:
+
+.. code-block:: text
+
+   corner  check  from      to        slack
+   ss      setup  core_clk  axi_clk   154.2
+   ss      setup  axi_clk   core_clk   10.0
+   ss      hold   core_clk  axi_clk    64.5
+   ss      hold   axi_clk   core_clk   94.1
+   ff      hold   core_clk  axi_clk    29.9
+   ff      hold   axi_clk   core_clk   35.7
+
+Taking one ``axi_clk`` delay buffer out (about 23 ps at SS, and about 14 ps at
+FF if it scales with the insertion delay) would leave about 33 ps of setup from ``axi_clk`` into
+``core_clk`` and about 21 ps of hold the same way at FF, and would widen the
+other two figures; it needs a reroute of the two nets at the tree's root and
+has not been done.
