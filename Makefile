@@ -35,7 +35,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enabl
 SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
 
 
-.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-flow ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-flow ci-eco1 ci-placed check-floorplan check-placed \
         check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -285,11 +285,11 @@ check-floorplan-bad:
 CI_STEP = flow/ci_step.sh
 
 # Every CI_STEP line below counts, the five placed-database checks of ci-placed included.
-CI_STEP_COUNT = 13
+CI_STEP_COUNT = 14
 
 ci:
 	@rm -rf build/ci/steps
-	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-eco1
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-summary:
@@ -304,6 +304,10 @@ ci-function:
 	@$(CI_STEP) check-xreset $(MAKE) --no-print-directory check-xreset
 	@$(CI_STEP) checks-bad $(MAKE) --no-print-directory -k checks-bad
 
+# The function checks of ECO 1's own configuration, on the patched copy
+ci-eco1:
+	@$(CI_STEP) eco1-signoff-fn $(MAKE) --no-print-directory eco1-signoff-fn
+
 ci-flow:
 	@$(CI_STEP) check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad
 	@$(CI_STEP) synth $(MAKE) --no-print-directory synth
@@ -317,6 +321,7 @@ ci-%:
 	@$(CI_STEP) $* --after place $(MAKE) --no-print-directory $*
 
 include checks/checks.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)

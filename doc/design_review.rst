@@ -248,3 +248,68 @@ are steered with the neighbour's matrix. We accept this because the store size
 is set by the six macros. A decoded full-band report is not affected, nor is
 any allocation whose separately steered RUs touch at most 512 groups. The model
 reproduces the sharing, so the bench checks it.
+
+Review of ECO 1
+===============
+
+The plan of ECO 1 (saturating feedback counts) was reviewed against the
+requirements and the specification, section ECO 1: saturating feedback
+counts. The review checked the gated count step against ``min(count + pulse,
+65535)`` for every count and both pulse values, and the ``CONFIG`` bit 24 edit
+for all its inputs, and found both exact. It gave V1 to V9. As in the tables
+above, the last column names what must cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The edit was tried on the synthesized ``txbf_regs``, while the release database has had buffering and repair since. If repair swapped pins B1 and B2 of ``_3821_``, a new AO21 in front of B2 gates the other term, and ``CONFIG`` reads 0x00000004. If an inverted pulse was buffered or cloned, one chain pin keeps the raw pulse, and with bit 0 left raw the count alternates between 65534 and 65535 after saturation.
+     - medium
+     - The ECO script finds every pin by query: the pulse loads through buffers, the one inverter of each pulse in the count logic, the OR2 cells over flip-flop outputs alone, the ``CONFIG`` decode by its select inputs and the AO222 pin that the bit 25 term drives. It stops before the edit unless pins and cells are those of the plan and the decode and ``_3842_`` each drive one pin. The value of B1 of ``_3821_`` at select 0010 is not checked, and no proof is run on the edited netlist before placement.
+     - ECO script checks before the edit, sign-off ``equiv`` on ``build/eco1/eco1.odb``
+   * - V2
+     - An edit that also moved one ``FB_EVENTS`` load of the inverted decoded pulse onto the gated net keeps the planned cell and net counts, ports, placement and clock tree. ``FB_EVENTS`` then misses a report only while the count is 65535, which no frozen run reaches. The plan did not say which netlists equivalence compares, and left the ``[frozen]`` exceptions to be filled from what the script did.
+     - medium
+     - The bench checks the exact ``FB_EVENTS`` value after reports that end while their count is held at 65535, for each count alone and with both counts held. The specification states the netlists that ``equiv`` compares. The exceptions must name the fill cells that the script removes, which are known only after a run.
+     - ``+test=fb_saturate``, sign-off ``equiv``, ``[frozen]`` exceptions open
+   * - V3
+     - Every free site of a routed database holds a fill cell, so the ten cells cannot be placed while every other cell is locked. Removing fill breaks the planned ``cells_removed`` of 0 and the frozen placement.
+     - medium
+     - The release database does hold fill. The script removes the fill cells under each new cell, locks every other cell for legalization, and fills the rows again after routing. Fill cells removed and added are counted on lines of their own, not as removed cells.
+     - ECO script size lines, sign-off ``frozen``
+   * - V4
+     - The untimed paths were given only as paths from ``u_decoder`` and ``u_ingest``. The detect also lies on count flip-flop to count flip-flop paths inside ``u_regs``, the decoded pulse reaches ``_4465_`` through two new gates where it had none, and read data bit 25 gains one AO21. With ``cells_resized`` at 0 nothing was planned for a path that fails.
+     - low
+     - The specification lists these paths. A failing path is repaired by a stronger size of the new cell on it, which leaves the size figures as they are.
+     - sign-off ``slack`` on ``build/eco1/eco1.odb``
+   * - V5
+     - ``nets_rerouted`` = 46 was stated as exact, but incremental detailed routing can reroute neighbouring nets to clear a violation, so a correct edit can measure more.
+     - low
+     - The planned 46 are the nets whose connections change. The script prints the nets rerouted beside pins without access on their own, and the run record gives the measured figure.
+     - ECO script size lines, run record
+   * - V6
+     - The bench did not put both count steps in one cycle, did not time a read onto a count step, and after a core reset in mid-report read ``FB_COUNT`` only once, in the first cycle, where a late count from the killed report would still be unseen.
+     - low
+     - The two steps cannot meet in one cycle, because the ingest keeps ``fb_ready`` low while a report is held. The bench offers a short report behind a decoded one, so the dropped count steps 4 edges after the decoded count, and moves a ``FB_COUNT`` read one edge at a time across both steps, below 65535, at each count's step to 65535 and at 65535. The interface specification gives the value of such a read. The bench resets the core at each edge from a report's header to 56 edges later, sends the rest of the report after the reset, and reads ``FB_COUNT`` for 80 edges.
+     - ``+test=fb_saturate``
+   * - V7
+     - After saturation the counts carry no information until a core reset. At 800 reports/s both reach 65535 after 82 s, and a core reset interrupts transmission.
+     - low
+     - None in logic, because this is the requested function. The interface specification says that 65535 means 65535 reports or more and that only a core reset clears the counts.
+     - ``+test=fb_saturate``
+   * - V8
+     - Survivors remain in ``txbf_regs`` (``read_capture_valid`` inverted, for example), and the draw of seed 1 falls under the 85% bar, so part of the read path in the module that the ECO edits is not observed.
+     - low
+     - Not fixed. The new cases do not target these survivors, so they must be killed by better tests or listed in ``signoff/pending`` with their figure.
+     - ``make eco1-mutants-regs``, open
+   * - V9
+     - The plan named only RTL and bench patches, not the interface specification or the model, and did not say whether the hand-off views are built from the ECO's database.
+     - low
+     - The interface specification gives version 2 and its reset value, the saturating counts and the read against a count step. The model does not hold ``FB_COUNT`` or ``CONFIG``, so it does not change. No target builds the hand-off views from ``build/eco1/eco1.odb`` yet.
+     - open

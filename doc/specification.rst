@@ -1283,7 +1283,9 @@ ECO 1: saturating feedback counts
 ECO 1 changes the function of release 1.2 in two registers and nowhere else.
 Both counts of ``FB_COUNT`` stop at 65535 instead of wrapping, so that
 firmware, which reads them as totals since the last core reset, never takes a
-wrapped count for a small one. A core reset still clears them. ``CONFIG``
+wrapped count for a small one. A core reset still clears them. What a read
+returns at 65535 (65535 reports or more) and when a count step shows in a read
+are given in the interface specification, section Feedback status. ``CONFIG``
 [31:24] reads version 2, and its reset value becomes 0x02000004 at ``L`` = 4.
 Ports, pins, port budgets and every other register stay as in release 1.2.
 
@@ -1352,11 +1354,17 @@ tried it on the synthesized ``txbf_regs``. Yosys proved it equal to the
 synthesis of the patched RTL register by register, and all twelve bench runs
 passed with it.
 
+The release database holds fill cells in every free site. The script places
+each new cell at the free sites nearest the middle of the cells it connects,
+with every other cell locked, removes the fill cells that stand there and
+fills the rows again after routing. Fill cells removed and added are counted
+on lines of their own, not as removed cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 15 55
 
-   * - Size, stated before the run
+   * - Size
      - Planned
      - Made of
    * - ``cells_added``
@@ -1364,13 +1372,21 @@ passed with it.
      - the cells above
    * - ``cells_removed``
      - 0
-     - none
+     - no logic cell
+   * - fill cells removed and added
+     - not planned
+     - the sites that the new cells take
    * - ``cells_resized``, ``cells_moved``
      - 0
      - the script locks unchanged cells during placement
    * - ``nets_rerouted``
      - 46
-     - 10 new nets and 36 whose pins change: 24 flip-flop outputs and 4 OR2 outputs that feed the detect, the two buffered pulses, the two inverted pulses and 4 nets of the ``CONFIG`` edit
+     - nets whose connections change: 10 new nets and 36 whose pins change (24 flip-flop outputs and 4 OR2 outputs that feed the detect, the two buffered pulses, the two inverted pulses and 4 nets of the ``CONFIG`` edit)
+
+These are planned figures. Incremental detailed routing can also reroute
+neighbouring nets to clear a violation, so a correct edit can give more than
+46 rerouted nets, and the script counts those on their own. The run record
+will give the measured figures.
 
 Targets
 -------
@@ -1378,9 +1394,12 @@ Targets
 The ECO's sign-off holds the block to the same limits as release 1.2. Its
 ``[frozen]`` table compares the ECO's database with ``build/txbf/release.odb``
 and keeps ports, pins, pin order, outline, clock tree and placement. The ECO
-adds no flip-flop and removes no cell, so the exception list is expected to
-hold only what the round's own steps change, and it is filled once the script
-exists.
+adds no flip-flop and removes no logic cell, so the exceptions are the fill
+cells that the script removes, listed once a run has named them. The ``equiv``
+check compares the netlist that sign-off writes from ``build/eco1/eco1.odb``
+(``[files] odb``) register by register with ``build/eco1/synth.v``
+(``[files] synth``), the synthesis of the patched RTL, in functional mode with
+``scan_en`` held at 0 as the ``[[inserted]]`` entry gives.
 
 The patched bench adds one run, ``+test=fb_saturate``, and every other run
 checks version 2 in ``CONFIG``. No other expectation of the frozen runs
@@ -1389,11 +1408,27 @@ valid report (one group at ``Nc`` = 1 and codebook (2,4), a header and one
 data beat, 50 cycles from header to count) and short reports, each a header
 beat with ``fb_last`` that is dropped at that beat. It covers each count
 saturating alone and both together, past 65535 and further, a report ending
-at 65534 and at 65535, a core reset in mid-count and at saturation with
-``FB_COUNT`` read from the first cycle after it, and the ``CONFIG`` value. It
-takes about 3.5 million cycles and 16 s of RTL simulation, and all twelve runs
-take 17 to 18 s. With the frozen counts it fails at the dropped report that ends at
-65535.
+at 65534 and at 65535 with the exact ``FB_EVENTS`` value after it, a core reset
+in mid-count and at saturation, and the ``CONFIG`` value. Three parts of the
+run are timed against the counts:
+
+* A decoded report with a short report offered behind it. The ingest keeps
+  ``fb_ready`` low while a report is held, so the two counts never step in the
+  same cycle, and the closest they come is the dropped count stepping 4 edges
+  after the decoded one. A ``FB_COUNT`` read is moved one edge at a time across
+  both steps, below 65535, onto each count's step from 65534 to 65535, and
+  with both counts held at 65535.
+* A core reset at each edge from a report's header to 56 edges after it, past
+  the edge at which the report is counted. The source sends the rest of the
+  report after the reset, and ``FB_COUNT`` is read from the first cycle after
+  the reset for 80 edges and must stay 0, with ``FB_EVENTS`` 0.
+* One report of each kind with both counts held, each of which must set its
+  own ``FB_EVENTS`` bit.
+
+The run takes about 3.6 million cycles and 16 s of RTL simulation, and all
+twelve runs take about 17 s. With the frozen counts (and version 2) it fails at
+the read performed at the dropped count's step to 65535, which finds the
+decoded count wrapped to 0.
 
 ``make eco1-signoff-fn`` runs lock, design, bench, coverage and mutants on the
 ECO's configuration. It passed in 14.5 minutes at four threads, and the same
@@ -1417,12 +1452,26 @@ them show only beyond 64 reports, so only ``+test=fb_saturate`` catches them:
 The same draws leave one to six survivors each in register logic that the ECO
 does not touch (``read_capture_valid`` inverted, or ``decode_valid`` stuck at
 1 as the load of ``execute_index``, for example). The draw of seed 1 keeps 25
-of 30 and falls under the 85% bar for that reason, so the target fails.
+of 30 and falls under the 85% bar for that reason, so the target fails. These
+mutant figures come from the bench before the read, reset and event cases
+above were added.
 
 Gate simulation, equivalence, timing and layout wait for the ECO's database.
-The detect adds up to four gate levels in front of each count's chain, on paths
-between registers of ``u_regs`` and ``u_decoder`` or ``u_ingest``, which have
-not been timed yet.
+The edit adds gate levels to these paths, none of which has been timed yet:
+
+* each count's flip-flops to its own flip-flops in ``u_regs``, through up to
+  four new levels (two OR5, the OAI21 and, for ``_4465_``, the new inverter),
+* ``fb_decoded`` from ``u_decoder`` to ``_4465_``, through the OAI21 and the
+  new inverter where it had no gate, and both pulses from ``u_decoder`` and
+  ``u_ingest`` to the other chain pins, through the OAI21 in place of their
+  inverters,
+* the ``FB_STATUS`` and ``FB_COUNT`` term of read data bit 25 (``_3820_``,
+  from dropped count bit 9) and the ``CONFIG`` decode to ``ack_rdata[25]``,
+  through the new AO21.
+
+If one of them fails, the new cell on it is given a stronger size in the
+script. That changes no size figure, because the new cells are not in the
+release database.
 
 
 References

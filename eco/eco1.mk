@@ -1,0 +1,89 @@
+# ECO 1: SATURATING FEEDBACK COUNTS
+# The patches apply to a copy of rtl/ and tb/ under build/eco1, which eco/eco1/design.json and
+# signoff/txbf_eco1.toml name, so that the frozen files keep rebuilding release 1.2.
+ECO1 = build/eco1
+ECO1_JSON = eco/eco1/design.json
+ECO1_PATCHES = eco/eco1/txbf_regs.patch eco/eco1/txbf_tb.patch
+ECO1_RTL := $(shell jq -r '.files[]' $(ECO1_JSON) 2>/dev/null)
+ECO1_RESULTS = $(ECO1)/results/asap7/txbf/base
+ECO1_REPORTS = $(ECO1)/reports/asap7/txbf/base
+ECO1_CORES = 4
+ECO1_FN_OUT = build/ci/eco1_signoff_fn
+ECO1_REGS_OUT = build/eco1/mutants_regs
+ECO1_SEEDS = 1 2 3 4 5 6 7
+
+.PHONY: eco1-sources eco1-synth eco1-signoff-fn eco1-mutants-regs eco1-vectors
+
+# PATCHED COPY
+# A patch that no longer applies exactly stops the target, because fuzz is not allowed.
+eco1-sources:
+	@test -n "$(ECO1_RTL)" || { echo "FAIL eco1: no RTL files in $(ECO1_JSON)"; exit 1; }
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)
+	cp -r rtl tb $(ECO1)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1) < $$patch || exit 1; \
+	done
+
+# SYNTHESIS OF THE PATCHED RTL
+# The frozen design's synthesis and settings, run on the copy.
+eco1-synth: $(ECO1)/stamps/yosys.sha
+
+$(ECO1)/synth_settings.mk: FORCE
+	@mkdir -p $(ECO1)
+	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@
+
+$(ECO1)/stamps/yosys.sha: eco1-sources $(ECO1)/synth_settings.mk FORCE
+	$(STAGE) $@ $(ECO1)/synth.v $(ECO1_RTL) $(ECO1)/synth_settings.mk flow/synth_keep.tcl -- bash -c '\
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO1) TXBF_RTL="$(abspath $(ECO1_RTL))" NUM_CORES=$(ECO1_CORES) \
+	    DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys && \
+	  cp $(ECO1_RESULTS)/1_2_yosys.v $(ECO1)/synth.v'
+	python3 flow/cell_counts.py $(ECO1_REPORTS)/synth_stat.txt | tee $(ECO1)/cell_counts.txt
+
+# FUNCTION SIGN-OFF
+eco1-signoff-fn: eco1-sources
+	signoff run signoff/txbf_eco1.toml -j $(CHECK_CORES) --only lock,design,bench,mutants,coverage --out $(ECO1_FN_OUT)
+
+# MUTANTS IN THE CHANGED MODULE
+# The sign-off draw spreads over every module, so few of its mutants land on the changed lines. These draws are
+# confined to txbf_regs and the top, with the default seed and with each of ECO1_SEEDS. Their bars also count the
+# survivors in unchanged register logic, so a draw can fail them. The rows that touch the counts or the version,
+# printed at the end, are what the target is for.
+eco1-mutants-regs: eco1-sources
+	status=0; \
+	for seed in default $(ECO1_SEEDS); do \
+	  signoff run eco/eco1/mutants_regs.toml -j $(CHECK_CORES) --only mutants \
+	    $$(test $$seed = default || echo --seed $$seed) --out $(ECO1_REGS_OUT)/$$seed || status=1; \
+	done; \
+	grep -H -E 'decoded_count|dropped_count|VERSION' $(ECO1_REGS_OUT)/*/mutants/mutants.csv; \
+	exit $$status
+
+# TEST VECTORS
+eco1-vectors:
+	python3 tests/cases/gen_eco1_vectors.py
+
+# LAYOUT ROUND
+# The netlist edit of the plan on the release database, as flow variant eco1 under build/eco1, then the flow's finish
+# and GDS steps on its result. The round reads the release's own extraction from the final report of flow variant eco.
+ECO1_START = $(BUILD)/release.odb
+ECO1_START_RESULTS = $(ECO_RESULTS)
+ECO1_LAYOUT = $(ECO1)/results/asap7/txbf/eco1
+ECO1_LAYOUT_CORES = 4
+ECO1_LAYOUT_RUN = $(ORFS) WORK_HOME=$(abspath $(ECO1)) NUM_CORES=$(ECO1_LAYOUT_CORES) FLOW_VARIANT=eco1
+
+.PHONY: eco1-layout
+
+eco1-layout:
+	@for file in $(ECO1_START) $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_START_RESULTS)/6_final.spef; do \
+	  test -f $$file || { echo "FAIL eco1-layout: no $$file, run make eco"; exit 1; }; \
+	done
+	rm -rf $(ECO1_LAYOUT) $(ECO1)/eco1.odb $(ECO1)/eco1.v $(ECO1)/eco1.gds
+	mkdir -p $(ECO1_LAYOUT)
+	cp $(ECO1_START) $(ECO1_LAYOUT)/release.odb
+	cp $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_LAYOUT)/release.sdc
+	$(ECO1_LAYOUT_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
+	  TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef
+	$(ECO1_LAYOUT_RUN) do-finish do-gds
+	cp $(ECO1_LAYOUT)/6_final.odb $(ECO1)/eco1.odb
+	cp $(ECO1_LAYOUT)/6_final.v $(ECO1)/eco1.v
+	cp $(ECO1_LAYOUT)/6_final.gds $(ECO1)/eco1.gds

@@ -1,0 +1,699 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design release.odb release.sdc
+source $::env(TXBF_ROOT)/flow/setup.tcl
+set block [ord::get_db_block]
+
+# TIMING VIEW
+# The flow's own extraction is read at both corners, of the release here and of the routed edit at the end. The
+# functional mode is timed as sign-off times it, with scan enable held low, so the flow's free scan enable is dropped
+# before the constraints are read.
+unset -nocomplain ::env(TXBF_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+set_propagated_clock [all_clocks]
+proc eco1_slack {title spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  foreach corner {slow fast} label {SS FF} {
+    puts [format "eco1: %s, %s setup %.1f ps, hold %.1f ps" $title $label \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
+eco1_slack "release" $::env(TXBF_RELEASE_SPEF)
+
+# NETLIST WALKS
+proc eco1_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+proc eco1_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Walks back through buffers and inverters to the cell that makes a value. Returns that cell's name (or the net's,
+# where nothing drives it) and whether the value arrives inverted, a QN output counting as one inversion.
+proc eco1_origin {net} {
+  set inverted 0
+  while {1} {
+    set driver [txbf_driver $net]
+    if {$driver eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set inst [$driver getInst]
+    if {[eco1_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      if {[[$driver getMTerm] getName] eq "QN"} {
+        set inverted [expr {!$inverted}]
+      }
+      return [list [$inst getName] $inverted]
+    }
+  }
+}
+
+# Input pins that a net reaches through buffers
+proc eco1_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[eco1_buffer $inst]} {
+      lappend found {*}[eco1_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Nets joined to a net by buffers, from the driver of the first buffer on
+proc eco1_buffer_tree {net} {
+  while {[set driver [txbf_driver $net]] ne "" && [eco1_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [eco1_buffer [$iterm getInst]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $tree
+}
+
+# Combinational cells of a scope that feed the given pins, back to the registers
+proc eco1_cone {iterms scope} {
+  set cone [dict create]
+  set pending $iterms
+  while {[llength $pending]} {
+    set net [[lindex $pending end] getNet]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [set driver [txbf_driver $net]] eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict exists $cone $name] || ![string equal -length [string length $scope] $scope $name] ||
+        [eco1_sequential $inst]} {
+      continue
+    }
+    dict set cone $name $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+  return $cone
+}
+
+proc eco1_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco1_pin_names {iterms scope} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names [string range [[$iterm getInst] getName] [string length $scope] end]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+
+proc eco1_output {cell} {
+  return [[$cell findITerm Y] getNet]
+}
+
+# The one pin that a net reaches through buffers, which must be the given pin of the given kind of cell
+proc eco1_only_load {net master pin} {
+  set loads [eco1_loads $net]
+  set load [lindex $loads 0]
+  if {[llength $loads] != 1 || [[$load getMTerm] getName] ne $pin ||
+      ![string match $master [[[$load getInst] getMaster] getName]]} {
+    error "eco1: [$net getName] drives {[eco1_pin_names $loads {}]}, not one $master at pin $pin"
+  }
+  return $load
+}
+
+proc eco1_expect {what found planned} {
+  if {[lsort $found] ne [lsort $planned]} {
+    error "eco1: $what is {$found}, the plan has {$planned}"
+  }
+  puts "eco1: $what {$found} as planned"
+}
+
+# REGISTERS
+# The names the database holds escape the brackets.
+set registers [dict create]
+set scopes [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*/)?(decoded_count|dropped_count|execute_select|ack_rdata)\\?\[(\d+)\\?\]} [$inst getName] \
+        -> scope stem bit] && [eco1_sequential $inst]} {
+    dict set registers $stem $bit $inst
+    dict set scopes $scope 1
+  }
+}
+if {[dict size $scopes] != 1} {
+  error "eco1: the registers lie in [dict size $scopes] scopes ([dict keys $scopes])"
+}
+set scope [lindex [dict keys $scopes] 0]
+foreach {stem width} {decoded_count 16 dropped_count 16 execute_select 4 ack_rdata 32} {
+  if {![dict exists $registers $stem] || [dict size [dict get $registers $stem]] != $width} {
+    error "eco1: $width registers of $stem expected"
+  }
+}
+proc eco1_register {stem bit} {
+  return [dict get $::registers $stem $bit]
+}
+
+# COUNT CHAINS
+# The pulse of each count is the register block's input of the same name in the RTL. Pins of the count's own
+# logic on the inverted pulse move to the gated step, and those on the pulse itself to its inverse.
+set plan {
+  decoded_count {pulse fb_decoded inverted {_4422_/E _4459_/C _4468_/B} true {_4465_/B} pairs {_4423_ _4424_}}
+  dropped_count {pulse fb_dropped inverted {_4473_/C _4500_/B _4508_/A1 _4510_/B _4513_/A1 _4515_/B} true {}
+                 pairs {_4471_ _4472_}}
+}
+set chains [dict create]
+dict for {count planned} $plan {
+  set d_pins {}
+  set qn [dict create]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set flop [eco1_register $count $bit]
+    lappend d_pins [$flop findITerm D]
+    set output [$flop findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "eco1: [$flop getName] has no QN net"
+    }
+    dict set qn $bit [$output getNet]
+  }
+  set cone [eco1_cone $d_pins $scope]
+
+  set pulse [$block findNet [dict get $planned pulse]]
+  if {$pulse eq "NULL"} {
+    error "eco1: no net [dict get $planned pulse]"
+  }
+  set true_pins {}
+  set inverters {}
+  foreach iterm [eco1_loads [lindex [eco1_buffer_tree $pulse] 0]] {
+    set inst [$iterm getInst]
+    if {![dict exists $cone [$inst getName]]} {
+      continue
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      lappend inverters $inst
+    } else {
+      lappend true_pins $iterm
+    }
+  }
+  if {[llength $inverters] != 1} {
+    error "eco1: $count has [llength $inverters] inverters of [$pulse getName] in its logic"
+  }
+  set inverter [lindex $inverters 0]
+  set inverted_pins {}
+  foreach iterm [eco1_loads [[$inverter findITerm Y] getNet]] {
+    if {[dict exists $cone [[$iterm getInst] getName]]} {
+      lappend inverted_pins $iterm
+    }
+  }
+  eco1_expect "$count pins on the inverted pulse" [eco1_pin_names $inverted_pins $scope] [dict get $planned inverted]
+  eco1_expect "$count pins on the pulse" [eco1_pin_names $true_pins $scope] [dict get $planned true]
+
+  # Two-input ORs of the chain over flip-flop outputs alone
+  set pairs {}
+  set paired {}
+  dict for {name inst} $cone {
+    if {![string match OR2x* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set bits {}
+    foreach pin {A B} {
+      lassign [eco1_origin [[$inst findITerm $pin] getNet]] origin inverted
+      dict for {bit net} $qn {
+        if {$inverted && $origin eq [[eco1_register $count $bit] getName]} {
+          lappend bits $bit
+        }
+      }
+    }
+    if {[llength [lsort -unique $bits]] == 2} {
+      lappend pairs $inst
+      lappend paired {*}$bits
+    }
+  }
+  set pair_names {}
+  foreach inst $pairs {
+    lappend pair_names [string range [$inst getName] [string length $scope] end]
+  }
+  eco1_expect "$count ORs of flip-flop outputs" $pair_names [dict get $planned pairs]
+  if {[llength [lsort -unique $paired]] != 4 || 15 in $paired} {
+    error "eco1: the ORs of $count cover bits {$paired}"
+  }
+  set single {}
+  for {set bit 0} {$bit < 15} {incr bit} {
+    if {$bit ni $paired} {
+      lappend single [dict get $qn $bit]
+    }
+  }
+  dict set chains $count [dict create pulse [[$inverter findITerm A] getNet] inverted_pins $inverted_pins \
+    true_pins $true_pins pairs $pairs single $single top [dict get $qn 15]]
+}
+
+# CONFIG READ TERMS
+# Select value 2 reads CONFIG. Select bits 0 and 2 arrive inverted at the decode and bit 1 true.
+set select {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend select [[eco1_register execute_select $bit] getName]
+}
+set wanted [lsort [list [list [lindex $select 0] 1] [list [lindex $select 1] 0] [list [lindex $select 2] 1]]]
+set decodes {}
+foreach inst [$block getInsts] {
+  if {![string match AND3x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set inputs {}
+  foreach pin {A B C} {
+    lappend inputs [eco1_origin [[$inst findITerm $pin] getNet]]
+  }
+  if {[lsort $inputs] eq $wanted} {
+    lappend decodes $inst
+  }
+}
+if {[llength $decodes] != 1} {
+  error "eco1: [llength $decodes] decodes of select value 2"
+}
+set decode [lindex $decodes 0]
+set term24 [[eco1_only_load [eco1_output $decode] AO21x* B] getInst]
+set gate24 [[eco1_only_load [eco1_output $term24] AO32x* B1] getInst]
+set select3_inverted [[$gate24 findITerm B2] getNet]
+if {[eco1_origin $select3_inverted] ne [list [lindex $select 3] 1]} {
+  error "eco1: [$gate24 getName]/B2 is not the inverted select bit 3"
+}
+if {![dict exists [eco1_cone [list [[eco1_register ack_rdata 24] findITerm D]] $scope] [$gate24 getName]]} {
+  error "eco1: [$gate24 getName] does not reach read data bit 24"
+}
+
+# The term of FB_STATUS and FB_COUNT in read data bit 25 is an AO32 on dropped count bit 9 in front of an AO222.
+set cone25 [eco1_cone [list [[eco1_register ack_rdata 25] findITerm D]] $scope]
+set terms25 {}
+dict for {name inst} $cone25 {
+  if {![string match AO32x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] &&
+        [eco1_origin [$iterm getNet]] eq [list [[eco1_register dropped_count 9] getName] 0]} {
+      lappend terms25 $inst
+      break
+    }
+  }
+}
+if {[llength $terms25] != 1} {
+  error "eco1: [llength $terms25] terms of dropped count bit 9 in read data bit 25"
+}
+set term25 [lindex $terms25 0]
+set mux25_pin [eco1_only_load [eco1_output $term25] AO222x* B2]
+if {![dict exists $cone25 [[$mux25_pin getInst] getName]]} {
+  error "eco1: [[$mux25_pin getInst] getName] does not reach read data bit 25"
+}
+
+# Select bit 3 in true polarity is taken from the inverter of its flip-flop output nearest the AO21.
+set select3 ""
+set nearest 0
+lassign [eco1_center $term24] ax ay
+foreach net [eco1_buffer_tree $select3_inverted] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [eco1_center $inst] x y
+    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+    if {$select3 eq "" || $distance < $nearest} {
+      set select3 [[$inst findITerm Y] getNet]
+      set nearest $distance
+    }
+  }
+}
+if {$select3 eq ""} {
+  error "eco1: no inverter of select bit 3"
+}
+set found {}
+foreach inst [list $decode $term24 $gate24 $term25 [$mux25_pin getInst]] {
+  lappend found [string range [$inst getName] [string length $scope] end]
+}
+eco1_expect "CONFIG decode, bit 24 terms, bit 25 terms" $found {_3841_ _3842_ _3843_ _3820_ _3821_}
+
+# START OF THE ROUND
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set nets_before [llength [$block getNets]]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# NETLIST EDIT
+set changed [dict create]
+set added {}
+proc eco1_cell {master name} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "eco1: cannot create $name ($master)"
+  }
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
+  [$cell findITerm Y] connect $net
+  lappend ::added $cell
+  dict set ::changed [$net getName] $net
+  return $cell
+}
+proc eco1_connect {cell pin net} {
+  [$cell findITerm $pin] connect $net
+  dict set ::changed [$net getName] $net
+}
+proc eco1_move {iterm net} {
+  dict set ::changed [[$iterm getNet] getName] [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::changed [$net getName] $net
+}
+
+# A count steps only while its pulse is high and some flip-flop output QN is high, that is, below 65535.
+dict for {count chain} $chains {
+  set name ${scope}eco1_[lindex [split $count _] 0]
+  set single [dict get $chain single]
+  set below0 [eco1_cell OR5x1_ASAP7_75t_R ${name}_below0]
+  set below1 [eco1_cell OR5x1_ASAP7_75t_R ${name}_below1]
+  set below [eco1_cell OR5x1_ASAP7_75t_R ${name}_below]
+  foreach pin {A B C D E} net [lrange $single 0 4] {
+    eco1_connect $below0 $pin $net
+  }
+  foreach pin {A B C D E} net [lrange $single 5 9] {
+    eco1_connect $below1 $pin $net
+  }
+  lassign [dict get $chain pairs] pair0 pair1
+  foreach pin {A B C D E} net [list [eco1_output $below0] [eco1_output $below1] [eco1_output $pair0] \
+                                 [eco1_output $pair1] [lindex $single 10]] {
+    eco1_connect $below $pin $net
+  }
+  set step_n [eco1_cell OAI21x1_ASAP7_75t_R ${name}_step_n]
+  eco1_connect $step_n A1 [eco1_output $below]
+  eco1_connect $step_n A2 [dict get $chain top]
+  eco1_connect $step_n B [dict get $chain pulse]
+  foreach iterm [dict get $chain inverted_pins] {
+    eco1_move $iterm [eco1_output $step_n]
+  }
+  if {[llength [dict get $chain true_pins]]} {
+    set step [eco1_cell INVx1_ASAP7_75t_R ${name}_step]
+    eco1_connect $step A [eco1_output $step_n]
+    foreach iterm [dict get $chain true_pins] {
+      eco1_move $iterm [eco1_output $step]
+    }
+  }
+}
+
+# Version 2: the decode leaves bit 24, whose AO32 masks select bit 3, and joins the bit 25 term.
+eco1_move [$term24 findITerm B] $select3
+set config [eco1_cell AO21x1_ASAP7_75t_R ${scope}eco1_config_version]
+eco1_connect $config A1 [eco1_output $decode]
+eco1_connect $config A2 $select3_inverted
+eco1_connect $config B [eco1_output $term25]
+eco1_move $mux25_pin [eco1_output $config]
+
+set masters [dict create]
+foreach cell $added {
+  dict incr masters [[$cell getMaster] getName]
+}
+puts "eco1: [llength $added] cells added ([join [lsort [dict keys $masters]] {, }])"
+dict for {master count} $masters {
+  puts "eco1:   $count $master"
+}
+
+# PLACEMENT
+# Each new cell goes to the free sites nearest the middle of the cells it connects, where only fill stands. Targets
+# are set twice, so that new cells that feed each other are counted at their first targets.
+set targets [dict create]
+foreach round {0 1} {
+  foreach cell $added {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $cell} {
+          continue
+        }
+        if {[dict exists $targets [$inst getName]]} {
+          lassign [dict get $targets [$inst getName]] x y
+        } elseif {[dict exists $existing [$inst getName]]} {
+          lassign [eco1_center $inst] x y
+        } else {
+          continue
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+    }
+    dict set targets [$cell getName] [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+  }
+}
+
+# Cells within a window of each target
+set reach_x [txbf_dbu 15]
+set reach_y [txbf_dbu 3]
+set windows [dict create]
+foreach cell $added {
+  lassign [dict get $targets [$cell getName]] x y
+  dict set windows [$cell getName] [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] \
+    [expr {$y + $reach_y}]]
+  dict set near [$cell getName] {}
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict for {name window} $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 &&
+        [lsearch -exact $added $inst] < 0} {
+      dict lappend near $name $inst
+    }
+  }
+}
+
+# Free spans of each row in the window are the gaps between cells other than fill, new cells included.
+set taken {}
+set fill_removed 0
+foreach cell $added {
+  set name [$cell getName]
+  lassign [dict get $targets $name] tx ty
+  lassign [dict get $windows $name] x0 y0 x1 y1
+  set width [[$cell getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $y0 || [$rbox yMax] > $y1 || [$rbox xMax] <= $x0 || [$rbox xMin] >= $x1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set spans {}
+    foreach span $taken {
+      lassign $span a b c d
+      if {$d > [$rbox yMin] && $c < [$rbox yMax]} {
+        lappend spans [list $a $b]
+      }
+    }
+    foreach inst [dict get $near $name] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getType] ne "CORE_SPACER" && [$box yMax] > [$rbox yMin] && [$box yMin] < [$rbox yMax]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    set first [expr {[$rbox xMin] + (max($x0 - [$rbox xMin], 0) + $site - 1) / $site * $site}]
+    set last [expr {min([$rbox xMax], $x1)}]
+    set start $first
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $last $last]]] {
+      lassign $span a b
+      set end [expr {min($a, $last)}]
+      set x [expr {min(max($tx - $width / 2, $start), $end - $width)}]
+      set x [expr {[$rbox xMin] + ($x - [$rbox xMin]) / $site * $site}]
+      if {$x >= $start && $x + $width <= $end} {
+        set cost [expr {abs($x + $width / 2 - $tx) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $ty)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row]
+        }
+      }
+      set start [expr {max($start, $b)}]
+    }
+  }
+  if {![llength $best]} {
+    error "eco1: no free sites within 15 um of the target of $name"
+  }
+  lassign $best cost x row
+  set rbox [$row getBBox]
+  foreach inst [dict get $near $name] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" && [$box yMin] == [$rbox yMin] &&
+        [$box xMax] > $x && [$box xMin] < $x + $width} {
+      dict for {other insts} $near {
+        dict set near $other [lsearch -all -inline -exact -not $insts $inst]
+      }
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x [$rbox yMin]
+  $cell setPlacementStatus PLACED
+  set box [$cell getBBox]
+  if {[$box xMin] != $x || [$box yMin] != [$rbox yMin]} {
+    error "eco1: $name lies at ([$box xMin], [$box yMin]), not at ($x, [$rbox yMin])"
+  }
+  lappend taken [list $x [expr {$x + $width}] [$rbox yMin] [$rbox yMax]]
+}
+puts "eco1: $fill_removed fill cells removed where the new cells stand"
+
+# Only the new cells may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach cell $added {
+  lassign [eco1_center $cell] x y
+  lassign [dict get $targets [$cell getName]] tx ty
+  puts [format "eco1: %s (%s) at (%.3f, %.3f), %.2f um from the middle of its pins" [$cell getName] \
+    [[$cell getMaster] getName] [txbf_um [lindex [$cell getLocation] 0]] [txbf_um [lindex [$cell getLocation] 1]] \
+    [txbf_um [expr {abs($x - $tx) + abs($y - $ty)}]]]
+}
+
+proc eco1_moved {} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::existing $name] &&
+        [dict get $::existing $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+set moved [eco1_moved]
+if {[llength $moved]} {
+  error "eco1: [llength $moved] existing cells moved or changed in legalization ([lrange $moved 0 9])"
+}
+global_connect
+
+# INCREMENTAL GLOBAL ROUTING
+# Only the nets whose pins changed lose their wires and get new guides.
+set rerouted 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "eco1: $rerouted nets rerouted ([llength $added] new)"
+
+# DETAILED ROUTING
+# The router can stop on a pin of an untouched cell that finds no access point (DRT-1231). The wires of that
+# cell's nets are then removed too, and the router runs again, up to three times.
+set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
+set cleared [dict create]
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  set passes [regexp -all -inline {Number of violations = (\d+)} $output]
+  puts "eco1: router run $attempt, violations after each pass: [join [lmap {line count} $passes {set count}] {, }]"
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || $attempt == 3} {
+    error "eco1: detailed routing stopped ($message)"
+  }
+  foreach {line pin} $pins {
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco1: no cell for the pin $pin without access"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared [$net getName] 1
+      }
+    }
+    puts "eco1: $pin had no access point, the nets of $cell are rerouted too"
+  }
+}
+
+# The router ends after its last pass even with violations left, so they are counted here.
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco1: the router left $violations violations"
+if {$violations > 0} {
+  error "eco1: the router left $violations violations (see $drc_report)"
+}
+
+# FINISH
+filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set moved [eco1_moved]
+if {[llength $moved]} {
+  error "eco1: [llength $moved] existing cells moved or changed ([lrange $moved 0 9])"
+}
+set fill_added 0
+foreach inst [$block getInsts] {
+  if {[string match ECO1_FILL_* [$inst getName]]} {
+    incr fill_added
+  }
+}
+
+# SIZE
+set removed [expr {[dict size $existing] - ([llength [$block getInsts]] - [llength $added] - $fill_added)}]
+puts "eco1: cells added [llength $added], cells removed [expr {$removed - $fill_removed}]"
+puts "eco1: fill removed $fill_removed, fill added $fill_added"
+puts "eco1: nets added [expr {[llength [$block getNets]] - $nets_before}], nets rerouted [expr {$rerouted + [dict size $cleared]}]\
+  ($rerouted whose pins changed, [dict size $cleared] beside untouched pins without access)"
+puts "eco1: cells moved [llength $moved]"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# SLACK OF THE ROUTED EDIT
+# Extraction comes after the database is written, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco1.spef
+eco1_slack "after the edit" $::env(RESULTS_DIR)/5_eco1.spef

@@ -61,7 +61,7 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
 | `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; about 101 minutes at 8 threads a stage |
 | `signoff run signoff/txbf.toml --release -j 6 --out build/signoff_release` | the release database against the release bars, after `make signoff` |
 | `make views` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of the release database, each read back |
