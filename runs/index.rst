@@ -188,6 +188,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,171
      - 11,748
+   * - `r16_eco_trial <r16_eco_trial.rst>`__
+     - e442561
+     - ECO round with cells to change on r14's routed database (setup margin 30 ps): 16 cells resized, every signal net routed again with 0 violations; sign-off: every check passed except record
+     - +33.1 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +21.9 at SS, +6.0 at FF
+     - 0
+     - 0
+     - 87,422
+     - 11,805
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

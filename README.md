@@ -49,8 +49,13 @@ Open items:
   block's outputs is read from the late figure.
 * Three mutants survive and three are set aside; the specification (section Mutants)
   argues each, and no better test has been written for them.
-* ECO 1 (saturating feedback counts, version 2) is planned and its patches and bench are
-  in `eco/`; its layout script and database are not done, so release 1.3 is not declared.
+* The ECO round's path that changes cells ran once (r16, `make eco-trial` on r14's routed
+  database): 16 cells resized, the block routed again with 0 violations, setup +16.1 to
+  +33.1 ps. Its sign-off passed every check but `record`, which compares a trial with
+  release 1.2's recorded figures.
+* ECO 1 (saturating feedback counts, version 2) is planned and reviewed, and its patches
+  and bench are in `eco/`; its layout script has not yet routed a result, so release 1.3
+  is not declared.
 
 ## Build, test and sign off
 
