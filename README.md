@@ -45,6 +45,9 @@ Open items:
 * The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
   less than in r14. Balancing `axi_clk` against its crossing flip-flops moved the target
   by 5 ps, less than the routed trees moved (runs/r15).
+* Hold repair after global routing added 154 buffers, 16 more than in r14; with the
+  4,436 of the tree step (r14 4,437) the release database holds 4,590 (r14 4,575),
+  counted at every level of the hierarchy (runs/r15).
 * The Liberty models carry only the latest clock-to-output arrival, so hold at the
   block's outputs is read from the late figure.
 * Three mutants survive and three are set aside; the specification (section Mutants)
