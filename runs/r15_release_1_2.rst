@@ -424,3 +424,24 @@ FF if it scales with the insertion delay) would leave about 33 ps of setup from 
 ``core_clk`` and about 21 ps of hold the same way at FF, and would widen the
 other two figures; it needs a reroute of the two nets at the tree's root and
 has not been done.
+
+Release run
+-----------
+
+``signoff run signoff/txbf.toml --release -j 3 --out build/signoff_release``
+judged the same release database against the release bars at commit
+e155b94, whose ``runs/signoff.csv`` holds r15's figures, in 40 minutes
+beside a CI run:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS txbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two earlier starts of the same run were stopped before their verdict, because
+the machine ran short of memory beside the ECO trial's detailed routing
+(runs/r16); their results were not used.
+
+CI, ``.ci/run`` on a clean clone of commit e155b94 with an empty HOME, passed
+14 of 14 steps in 1,222 s, the function checks of ECO 1's configuration
+among them (991 s).

@@ -19,8 +19,10 @@ Die 264.384 x 165.24 um.
 Release 1.2 is declared and **signed off**. It is the release database of run r15, which
 `make signoff` built from an empty build folder at commit 51e44ce and judged as a whole:
 SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
-not applicable), and every own check passed on the same database (runs/r15). Figures
-below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
+not applicable), and every own check passed on the same database (runs/r15). `signoff
+run signoff/txbf.toml --release` on the same database, at commit e155b94, ended in SIGNOFF
+PASS with 29 checks passed, the recorded figures among them, and `make views` built and read
+back every hand-off view. Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
 | Target (specification) | Measured, r15 |
