@@ -355,6 +355,23 @@ foreach inst [list $decode $term24 $gate24 $term25 [$mux25_pin getInst]] {
 eco1_expect "CONFIG decode, bit 24 terms, bit 25 terms" $found {_3841_ _3842_ _3843_ _3820_ _3821_}
 
 # START OF THE ROUND
+# The router may rewire nets that the edit leaves alone, so every wire is fingerprinted before and after.
+proc eco1_wiring {} {
+  set wiring [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      lappend data [$wire getData $i]
+    }
+    dict set wiring [$net getName] [zlib crc32 $data]
+  }
+  return $wiring
+}
+set wiring [eco1_wiring]
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -423,7 +440,7 @@ dict for {count chain} $chains {
   }
 }
 
-# Version 2: the decode leaves bit 24, whose AO32 masks select bit 3, and joins the bit 25 term.
+# Version 2 moves the CONFIG decode from bit 24, whose AO32 masks select bit 3, to the bit 25 term.
 eco1_move [$term24 findITerm B] $select3
 set config [eco1_cell AO21x1_ASAP7_75t_R ${scope}eco1_config_version]
 eco1_connect $config A1 [eco1_output $decode]
@@ -681,11 +698,24 @@ foreach inst [$block getInsts] {
 }
 
 # SIZE
+set rewired 0
+set clocks 0
+dict for {name signature} [eco1_wiring] {
+  if {[dict exists $changed $name] || ([dict exists $wiring $name] && [dict get $wiring $name] eq $signature)} {
+    continue
+  }
+  incr rewired
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    incr clocks
+  }
+}
 set removed [expr {[dict size $existing] - ([llength [$block getInsts]] - [llength $added] - $fill_added)}]
 puts "eco1: cells added [llength $added], cells removed [expr {$removed - $fill_removed}]"
 puts "eco1: fill removed $fill_removed, fill added $fill_added"
-puts "eco1: nets added [expr {[llength [$block getNets]] - $nets_before}], nets rerouted [expr {$rerouted + [dict size $cleared]}]\
-  ($rerouted whose pins changed, [dict size $cleared] beside untouched pins without access)"
+puts "eco1: nets added [expr {[llength [$block getNets]] - $nets_before}], nets rerouted [expr {$rerouted + $rewired}]"
+puts "eco1:   $rerouted whose pins changed"
+puts "eco1:   $rewired others that the router rewired, $clocks of them clock nets and [dict size $cleared] cleared\
+  beside pins without access"
 puts "eco1: cells moved [llength $moved]"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
