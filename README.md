@@ -59,8 +59,9 @@ Open items:
   +33.1 ps. Its sign-off passed every check but `record`, which compares a trial with
   release 1.2's recorded figures.
 * ECO 1 (saturating feedback counts, version 2) is planned and reviewed, and its patches
-  and bench are in `eco/`; its layout script has not yet routed a result, so release 1.3
-  is not declared.
+  and bench are in `eco/`. Its layout script routed the 10 cells on release 1.2 with 0
+  violations and no cell moved, but rerouted 220 nets against the planned 46, and only part
+  of its sign-off has run (runs/r17), so release 1.3 is not declared.
 
 ## Build, test and sign off
 
