@@ -158,13 +158,15 @@ VIEWS_DB = $(BUILD)/$(VIEWS_DATABASE).odb
 VIEWS_GDS = $(BUILD)/$(VIEWS_DATABASE).gds
 VIEWS_NETLIST = $(ECO_RESULTS)/6_final.v
 VIEWS_PARASITICS = build/views_parasitics
+VIEWS_CONFIG = signoff/txbf.toml
+VIEWS_VARS = -D database=$(VIEWS_DATABASE)
 VIEWS_CORES = 4
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) run \
   VIEW_DIR=$(abspath $(VIEWS)) VIEW_WORK=$(abspath $(VIEWS_WORK)) VIEW_DB=$(abspath $(VIEWS_DB))
 VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-parasitics views-files views-bad views-model-bad views-final
+.PHONY: views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad
 
 views: eco
 	$(MAKE) --no-print-directory views-parasitics
@@ -175,9 +177,26 @@ views-final: final
 	$(MAKE) --no-print-directory views-parasitics VIEWS_DATABASE=6_final
 	$(MAKE) --no-print-directory views-files VIEWS_DATABASE=6_final VIEWS_NETLIST=$(RESULTS)/6_final.v
 
+# The views of ECO 1's database (release 1.3) in folders of their own, whose abstract must give the pins of release
+# 1.2's: make views builds those first.
+VIEWS_ECO1 = build/views_eco1
+views-eco1: eco1-layout
+	@test -f $(VIEWS)/txbf.lef || { echo "FAIL views-eco1: no release abstract $(VIEWS)/txbf.lef, run make views"; exit 1; }
+	$(MAKE) --no-print-directory views-parasitics VIEWS_CONFIG=signoff/txbf_eco1.toml VIEWS_VARS= \
+	  VIEWS_PARASITICS=build/views_eco1_parasitics
+	$(MAKE) --no-print-directory views-files VIEWS=$(VIEWS_ECO1) VIEWS_WORK=build/views_eco1_work \
+	  VIEWS_DB=$(ECO1)/eco1.odb VIEWS_GDS=$(ECO1)/eco1.gds VIEWS_NETLIST=$(ECO1)/eco1.v \
+	  VIEWS_PARASITICS=build/views_eco1_parasitics
+	$(PYTHON_EXE) flow/views_lef_pins.py $(VIEWS)/txbf.lef $(VIEWS_ECO1)/txbf.lef
+
+# Two small abstracts whose pins differ
+views-lef-pins-bad:
+	$(EXPECT_FAIL) tests/cases/views_lef_pins_bad.expect -- \
+	  $(PYTHON_EXE) flow/views_lef_pins.py tests/cases/views_lef_pins_release.lef tests/cases/views_lef_pins_bad.lef
+
 # Sign-off writes SS, TT and FF. ASAP7 has one set of extraction rules, so the three hold the same parasitics.
 views-parasitics:
-	signoff run signoff/txbf.toml -D database=$(VIEWS_DATABASE) -j 2 --only parasitics --out $(VIEWS_PARASITICS)
+	signoff run $(VIEWS_CONFIG) $(VIEWS_VARS) -j 2 --only parasitics --out $(VIEWS_PARASITICS)
 	@for corner in SS TT FF; do test -f $(VIEWS_PARASITICS)/parasitics/$$corner.spef || \
 	  { echo "FAIL views: no $(VIEWS_PARASITICS)/parasitics/$$corner.spef"; exit 1; }; done
 
@@ -223,9 +242,10 @@ views-bad:
 	    --lef tests/cases/views_bad.lef --gds $(VIEWS_WORK)/bad/txbf.gds --work $(VIEWS_WORK)/bad
 
 # The sign-off run, then the project's own checks of what it does not measure.
-# make signoff builds through the ECO stage and judges the release database, which is the one handed off.
-# make signoff-6-final judges the flow's routed database before the ECO stage. Both run the own checks on
-# the database that sign-off judged, with that run's SPEF. Each whole run adds its figures to runs/signoff.csv.
+# make signoff builds through the ECO stage and judges the release database (release 1.2), then builds ECO 1 on it
+# and judges the ECO's database with its own configuration (release 1.3). make signoff-6-final judges the flow's
+# routed database before the ECO stage. Each runs the own checks on the database that sign-off judged, with that
+# run's SPEF. Each whole run adds its figures to runs/signoff.csv.
 SIGNOFF_RECORD = --record
 
 signoff: eco
@@ -234,6 +254,9 @@ signoff: eco
 	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
 	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb \
 	  DB=$(BUILD)/release.odb SPEF=build/signoff/txbf/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory eco1-synth eco1-layout || exit 1; \
+	signoff run signoff/txbf_eco1.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 release: signoff
@@ -336,6 +359,7 @@ report-slack:
 # Boundary cell, port register and boundary wire of every port, with sign-off's SPEF where SPEF names one
 report-ports:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_ports.tcl RUN_LOG_NAME_STEM=report_ports \
+	  $(if $(CHECK_LOG_DIR),LOG_DIR=$(abspath $(CHECK_LOG_DIR))) \
 	  TXBF_DB=$(abspath $(or $(DB),$(BUILD)/release.odb)) TXBF_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
 	  TXBF_OUT=$(abspath $(or $(OUT),build/ports.tsv))
 
@@ -345,6 +369,7 @@ report-ports:
 FANOUT_DEPTH = 8
 check-fanout:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_fanout.tcl RUN_LOG_NAME_STEM=check_fanout \
+	  $(if $(CHECK_LOG_DIR),LOG_DIR=$(abspath $(CHECK_LOG_DIR))) \
 	  TXBF_DB=$(abspath $(or $(DB),$(BUILD)/release.odb)) TXBF_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
 	  TXBF_FANOUT_DEPTH=$(FANOUT_DEPTH)
 

@@ -6,6 +6,9 @@ CLOCK_TREE_DB ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.
 SCAN_DESIGN ?= $(firstword $(wildcard $(BUILD)/results/asap7/txbf/eco/6_final.v $(RESULTS)/6_final.v $(BUILD)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb))
 VT_DESIGN ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb $(RESULTS)/1_synth.odb))
 BENCH_LOGS ?=
+BENCH_CSV ?= runs/bench_figures.csv
+# The design description whose RTL the four-state reset check simulates
+XRESET_DESIGN ?= design.json
 # The routed database is read with its extracted parasitics, earlier ones with placement estimates. With
 # CLOCK_TREE_PARASITICS set to a sign-off run's parasitics folder, each corner reads its own SPEF (SS.spef, FF.spef).
 CLOCK_TREE_PARASITICS ?=
@@ -17,11 +20,11 @@ CLOCK_TREE_SPEF ?= $(if $(findstring release,$(CLOCK_TREE_DB)),$(BUILD)/results/
 
 checks: check-xreset check-scan-shift check-clock-tree check-vt-share check-bench-figures
 
-checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad views-model-bad
+checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad views-model-bad views-lef-pins-bad
 
 # FOUR-STATE RESET
 check-xreset:
-	FLOW_HOME=$(FLOW_HOME) python3 checks/xreset.py --out $(CHECKS_OUT)/xreset
+	FLOW_HOME=$(FLOW_HOME) python3 checks/xreset.py --design $(XRESET_DESIGN) --out $(CHECKS_OUT)/xreset
 
 check-xreset-bad:
 	$(EXPECT_FAIL) tests/cases/xreset_reset_ignored.expect -- \
@@ -71,7 +74,7 @@ check-vt-share-bad:
 # BENCH FIGURES
 # With BENCH_LOGS set to a signoff output folder, its logs are read instead of running the bench.
 check-bench-figures:
-	python3 checks/bench_figures.py --out $(CHECKS_OUT)/bench_figures $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
+	python3 checks/bench_figures.py --out $(CHECKS_OUT)/bench_figures --csv $(BENCH_CSV) $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
 
 check-bench-figures-bad:
 	$(EXPECT_FAIL) tests/cases/bench_figures_short.expect -- \

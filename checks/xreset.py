@@ -25,6 +25,8 @@ def module_names(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/checks/xreset")
+    parser.add_argument("--design", default="design.json",
+                        help="the design description whose RTL files are simulated (an ECO's patched copy)")
     parser.add_argument("--replace", action="append", default=[],
                         help="an RTL file whose modules take the place of the design's own")
     args = parser.parse_args()
@@ -34,7 +36,9 @@ def main():
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
-    with open("design.json") as file:
+    if not os.path.isfile(args.design):
+        fail(f"no design description {args.design}")
+    with open(args.design) as file:
         design = json.load(file)
     files = list(design["files"])
     for replacement in args.replace:

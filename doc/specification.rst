@@ -1358,7 +1358,9 @@ The release database holds fill cells in every free site. The script places
 each new cell at the free sites nearest the middle of the cells it connects,
 with every other cell locked, removes the fill cells that stand there and
 fills the rows again after routing. Fill cells removed and added are counted
-on lines of their own, not as removed cells.
+on lines of their own, not as removed cells. A site also costs 2 um for each
+net whose M2 wires cross it, because those wires stay in place during the
+round (below) and a pin under them is hard to reach.
 
 .. list-table::
    :header-rows: 1
@@ -1383,10 +1385,25 @@ on lines of their own, not as removed cells.
      - 46
      - nets whose connections change: 10 new nets and 36 whose pins change (24 flip-flop outputs and 4 OR2 outputs that feed the detect, the two buffered pulses, the two inverted pulses and 4 nets of the ``CONFIG`` edit)
 
-These are planned figures. Incremental detailed routing can also reroute
-neighbouring nets to clear a violation, so a correct edit can give more than
-46 rerouted nets, and the script counts those on their own. The run record
-will give the measured figures.
+Left to itself, incremental detailed routing rips up and reroutes every wire
+in a window where it repairs a violation. A trial of the script on release
+1.2 that way rewired 174 nets beyond the 46, 91 of them clock nets
+(runs, r17). The script therefore holds every wire that the edit leaves
+alone. It detaches the wire of each such net, puts the wire's shapes in as
+fixed special wiring for the round, routes the 46 nets alone and then
+attaches the kept wires again, and it sets aside and restores their
+global-route guides the same way. Held clock nets under the tree's
+non-default rule keep their double spacing on M4 and above through
+obstructions around their shapes, and the script measures the spacing of the
+new wires to them on every layer. The pin access catalog of the release is
+cleared before routing, because the router crashes as it writes access
+points back where old and new cells are mixed, and the router computes it
+again for every cell.
+
+A held net that the router names in a violation it cannot clear, or one on a
+pin that finds no access point, joins the edit, is rerouted and counted on a
+line of its own, and the round routes again, up to four times. A held wire
+that comes back changed stops the round.
 
 Targets
 -------
@@ -1394,8 +1411,9 @@ Targets
 The ECO's sign-off holds the block to the same limits as release 1.2. Its
 ``[frozen]`` table compares the ECO's database with ``build/txbf/release.odb``
 and keeps ports, pins, pin order, outline, clock tree and placement. The ECO
-adds no flip-flop and removes no logic cell, so the exceptions are the fill
-cells that the script removes, listed once a run has named them. The ``equiv``
+adds no flip-flop and removes no logic cell, and ``frozen`` does not count
+the fill cells that the script takes out and puts back, so the table has no
+exceptions. The ``equiv``
 check compares the netlist that sign-off writes from ``build/eco1/eco1.odb``
 (``[files] odb``) register by register with ``build/eco1/synth.v``
 (``[files] synth``), the synthesis of the patched RTL, in functional mode with

@@ -65,25 +65,60 @@ eco1-vectors:
 # LAYOUT ROUND
 # The netlist edit of the plan on the release database, as flow variant eco1 under build/eco1, then the flow's finish
 # and GDS steps on its result. The round reads the release's own extraction from the final report of flow variant eco.
+# It is a stage like the flow's: it runs again only when the content of its inputs changes.
 ECO1_START = $(BUILD)/release.odb
 ECO1_START_RESULTS = $(ECO_RESULTS)
 ECO1_LAYOUT = $(ECO1)/results/asap7/txbf/eco1
 ECO1_LAYOUT_CORES = 4
 ECO1_LAYOUT_RUN = $(ORFS) WORK_HOME=$(abspath $(ECO1)) NUM_CORES=$(ECO1_LAYOUT_CORES) FLOW_VARIANT=eco1
+ECO1_LAYOUT_INPUTS = $(ECO1_START) $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_START_RESULTS)/6_final.spef \
+  eco/eco1/eco1.tcl flow/setup.tcl flow/config.mk
 
-.PHONY: eco1-layout
+.PHONY: eco1-layout eco1-checks eco1-layout-bad
 
-eco1-layout:
-	@for file in $(ECO1_START) $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_START_RESULTS)/6_final.spef; do \
+eco1-layout: $(ECO1)/stamps/layout.sha
+
+$(ECO1)/stamps/layout.sha: FORCE
+	@for file in $(ECO1_LAYOUT_INPUTS); do \
 	  test -f $$file || { echo "FAIL eco1-layout: no $$file, run make eco"; exit 1; }; \
 	done
-	rm -rf $(ECO1_LAYOUT) $(ECO1)/eco1.odb $(ECO1)/eco1.v $(ECO1)/eco1.gds
-	mkdir -p $(ECO1_LAYOUT)
-	cp $(ECO1_START) $(ECO1_LAYOUT)/release.odb
-	cp $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_LAYOUT)/release.sdc
-	$(ECO1_LAYOUT_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
-	  TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef
-	$(ECO1_LAYOUT_RUN) do-finish do-gds
-	cp $(ECO1_LAYOUT)/6_final.odb $(ECO1)/eco1.odb
-	cp $(ECO1_LAYOUT)/6_final.v $(ECO1)/eco1.v
-	cp $(ECO1_LAYOUT)/6_final.gds $(ECO1)/eco1.gds
+	$(STAGE) $@ $(ECO1)/eco1.gds $(ECO1_LAYOUT_INPUTS) -- bash -c '\
+	  rm -rf $(ECO1_LAYOUT) $(ECO1)/eco1.odb $(ECO1)/eco1.v && \
+	  mkdir -p $(ECO1_LAYOUT) && \
+	  cp $(ECO1_START) $(ECO1_LAYOUT)/release.odb && \
+	  cp $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_LAYOUT)/release.sdc && \
+	  $(ECO1_LAYOUT_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
+	    TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef && \
+	  $(ECO1_LAYOUT_RUN) do-finish do-gds && \
+	  cp $(ECO1_LAYOUT)/6_final.odb $(ECO1)/eco1.odb && \
+	  cp $(ECO1_LAYOUT)/6_final.v $(ECO1)/eco1.v && \
+	  cp $(ECO1_LAYOUT)/6_final.gds $(ECO1)/eco1.gds'
+
+# OWN CHECKS OF THE ECO DATABASE
+# The project's checks of what sign-off does not measure, on the ECO's database with the SPEF of its sign-off run
+# and the reset check on the patched RTL, each in folders of its own.
+ECO1_SIGNOFF = build/signoff/txbf-eco1
+ECO1_CHECKS = build/checks_eco1
+
+eco1-checks:
+	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports \
+	  CHECKS_OUT=$(ECO1_CHECKS) CHECK_LOG_DIR=$(ECO1_CHECKS)/logs XRESET_DESIGN=$(ECO1_JSON) \
+	  BENCH_LOGS=$(ECO1_SIGNOFF) BENCH_CSV=$(ECO1_CHECKS)/bench_figures.csv \
+	  CLOCK_TREE_PARASITICS=$(ECO1_SIGNOFF)/parasitics CLOCK_TREE_DB=$(ECO1)/eco1.odb \
+	  VT_DESIGN=$(ECO1)/eco1.odb SCAN_DESIGN=$(ECO1)/eco1.v FINAL_DB=$(ECO1)/eco1.odb \
+	  DB=$(ECO1)/eco1.odb SPEF=$(ECO1_SIGNOFF)/parasitics/SS.spef OUT=$(ECO1_CHECKS)/ports.tsv
+
+# A start database with one chain pin of the decoded count on the other count's pulse, on which the round must stop
+# before it edits anything
+ECO1_BAD = $(ECO1)/bad
+
+eco1-layout-bad:
+	@test -f $(ECO1_START) || { echo "FAIL eco1-layout-bad: no $(ECO1_START), run make eco"; exit 1; }
+	rm -rf $(ECO1_BAD) && mkdir -p $(ECO1_BAD)/results/asap7/txbf/eco1
+	TXBF_START=$(ECO1_START) TXBF_OUT=$(ECO1_BAD)/results/asap7/txbf/eco1/release.odb \
+	  openroad -exit -no_splash -threads 1 tests/cases/eco1_bad_start.tcl
+	cp $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_BAD)/results/asap7/txbf/eco1/release.sdc
+	$(EXPECT_FAIL) tests/cases/eco1_bad_start.expect -- \
+	  $(ORFS) WORK_HOME=$(abspath $(ECO1_BAD)) NUM_CORES=$(ECO1_LAYOUT_CORES) FLOW_VARIANT=eco1 run \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
+	    TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef

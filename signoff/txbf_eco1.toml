@@ -10,8 +10,8 @@ synth = "build/eco1/synth.v"
 odb = "build/eco1/eco1.odb"
 gds = "build/eco1/eco1.gds"
 
-# Release 1.2 is the start. The round adds the ten cells of the edit and removes none, so the exceptions are only what
-# its script changes beside them, such as fill where the new cells go, and they are listed once the script exists.
+# Release 1.2 is the start. The round adds the ten cells of the edit, removes no logic cell and adds no flip-flop, and
+# frozen placement does not count the fill cells that it takes out and puts back, so nothing is excepted.
 [frozen]
 start = "build/txbf/release.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -355,7 +355,7 @@ foreach inst [list $decode $term24 $gate24 $term25 [$mux25_pin getInst]] {
 eco1_expect "CONFIG decode, bit 24 terms, bit 25 terms" $found {_3841_ _3842_ _3843_ _3820_ _3821_}
 
 # START OF THE ROUND
-# The router may rewire nets that the edit leaves alone, so every wire is fingerprinted before and after.
+# Every wire is fingerprinted before and after, so that a wire that the round changes beyond the edit is seen.
 proc eco1_wiring {} {
   set wiring [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -377,9 +377,6 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set nets_before [llength [$block getNets]]
-
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # NETLIST EDIT
 set changed [dict create]
@@ -513,7 +510,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Free spans of each row in the window are the gaps between cells other than fill, new cells included.
+# Second-metal wires in each window. The new cells' pins are reached on M2 from above, and every wire that the
+# edit leaves alone stays where it is during routing, so a site under few M2 wires of other nets is preferred.
+set crossing_cost [txbf_dbu 2]
+set wires_near [dict create]
+foreach cell $added {
+  dict set wires_near [$cell getName] {}
+}
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "M2" && [[$via getTopLayer] getName] ne "M2")} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      dict for {name window} $windows {
+        lassign $window x0 y0 x1 y1
+        if {[lindex $box 2] > $x0 && [lindex $box 0] < $x1 && [lindex $box 3] > $y0 && [lindex $box 1] < $y1} {
+          dict lappend wires_near $name [list [$net getName] {*}$box]
+        }
+      }
+    }
+  }
+}
+
+proc eco1_crossings {wires x0 y0 x1 y1} {
+  set nets {}
+  foreach wire $wires {
+    lassign $wire net a b c d
+    if {$c > $x0 && $a < $x1 && $d > $y0 && $b < $y1} {
+      lappend nets $net
+    }
+  }
+  return [llength [lsort -unique $nets]]
+}
+
+# Free spans of each row in the window are the gaps between cells other than fill, new cells included. Each site
+# costs its distance from the target and 2 um for each net whose M2 wires cross it.
 set taken {}
 set fill_removed 0
 foreach cell $added {
@@ -541,18 +588,25 @@ foreach cell $added {
         lappend spans [list [$box xMin] [$box xMax]]
       }
     }
+    set row_wires {}
+    foreach wire [dict get $wires_near $name] {
+      if {[lindex $wire 4] > [$rbox yMin] && [lindex $wire 2] < [$rbox yMax]} {
+        lappend row_wires $wire
+      }
+    }
     set first [expr {[$rbox xMin] + (max($x0 - [$rbox xMin], 0) + $site - 1) / $site * $site}]
     set last [expr {min([$rbox xMax], $x1)}]
     set start $first
     foreach span [concat [lsort -integer -index 0 $spans] [list [list $last $last]]] {
       lassign $span a b
       set end [expr {min($a, $last)}]
-      set x [expr {min(max($tx - $width / 2, $start), $end - $width)}]
-      set x [expr {[$rbox xMin] + ($x - [$rbox xMin]) / $site * $site}]
-      if {$x >= $start && $x + $width <= $end} {
-        set cost [expr {abs($x + $width / 2 - $tx) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $ty)}]
+      for {set x [expr {[$rbox xMin] + ($start - [$rbox xMin] + $site - 1) / $site * $site}]} \
+          {$x + $width <= $end} {incr x $site} {
+        set crossings [eco1_crossings $row_wires $x [$rbox yMin] [expr {$x + $width}] [$rbox yMax]]
+        set cost [expr {abs($x + $width / 2 - $tx) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $ty) +
+                        $crossing_cost * $crossings}]
         if {![llength $best] || $cost < [lindex $best 0]} {
-          set best [list $cost $x $row]
+          set best [list $cost $x $row $crossings]
         }
       }
       set start [expr {max($start, $b)}]
@@ -561,7 +615,8 @@ foreach cell $added {
   if {![llength $best]} {
     error "eco1: no free sites within 15 um of the target of $name"
   }
-  lassign $best cost x row
+  lassign $best cost x row crossings
+  dict set crossed $name $crossings
   set rbox [$row getBBox]
   foreach inst [dict get $near $name] {
     set box [$inst getBBox]
@@ -600,9 +655,10 @@ foreach inst $locked {
 foreach cell $added {
   lassign [eco1_center $cell] x y
   lassign [dict get $targets [$cell getName]] tx ty
-  puts [format "eco1: %s (%s) at (%.3f, %.3f), %.2f um from the middle of its pins" [$cell getName] \
-    [[$cell getMaster] getName] [txbf_um [lindex [$cell getLocation] 0]] [txbf_um [lindex [$cell getLocation] 1]] \
-    [txbf_um [expr {abs($x - $tx) + abs($y - $ty)}]]]
+  puts [format "eco1: %s (%s) at (%.3f, %.3f), %.2f um from the middle of its pins, under M2 wires of %d nets" \
+    [$cell getName] [[$cell getMaster] getName] [txbf_um [lindex [$cell getLocation] 0]] \
+    [txbf_um [lindex [$cell getLocation] 1]] [txbf_um [expr {abs($x - $tx) + abs($y - $ty)}]] \
+    [dict get $crossed [$cell getName]]]
 }
 
 proc eco1_moved {} {
@@ -622,8 +678,8 @@ if {[llength $moved]} {
 }
 global_connect
 
-# INCREMENTAL GLOBAL ROUTING
-# Only the nets whose pins changed lose their wires and get new guides.
+# WIRES OF THE EDIT
+# The nets whose pins changed lose their wires.
 set rerouted 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -631,47 +687,272 @@ dict for {name net} $changed {
   }
   incr rerouted
 }
-global_route -end_incremental
-puts "eco1: $rerouted nets rerouted ([llength $added] new)"
 
-# DETAILED ROUTING
-# The router can stop on a pin of an untouched cell that finds no access point (DRT-1231). The wires of that
-# cell's nets are then removed too, and the router runs again, up to three times.
+# HELD WIRING
+# The detailed router rips up and reroutes every wire in a window where it repairs, whatever its net, so the nets
+# that the edit leaves alone are held for the round: each wire is detached and kept, and its shapes, the router's
+# patches included, stand in as special wiring, which both routers treat as fixed. The wires go back unchanged
+# after routing. Their global-route guides are kept aside too, since the detailed router reads the guides of special
+# nets and stops on them (DRT-0218), and are put back with the wires. The non-default spacing of held clock nets stands in as obstructions around their shapes on M4
+# and above, where no cell has a pin; on M2 and M3 the spacing of the new wires to them is measured afterwards.
+
+# Shapes of a wire: {layer x1 y1 x2 y2} for wires and patches, {via name x y} for vias
+proc eco1_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set point [$item cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] [$point x] [$point y]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  # Patches are offsets from the last point, on the layer of that point; the path walk leaves them out.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_VIA \
+                  $::odb::dbWireDecoder_TECH_VIA]} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      set at [$decoder getJunctionId]
+      set layer [[$decoder getLayer] getName]
+      lappend shapes [list $layer [expr {$x + [$wire getData $at]}] [expr {$y + [$wire getData [expr {$at + 1}]]}] \
+        [expr {$x + [$wire getData [expr {$at + 2}]]}] [expr {$y + [$wire getData [expr {$at + 3}]]}]]
+    } elseif {$op ni [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                        $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM \
+                        $::odb::dbWireDecoder_RULE]} {
+      error "eco1: [[$wire getNet] getName] holds wire code $op, which the held wiring does not copy"
+    }
+  }
+  return $shapes
+}
+
+proc eco1_via {name} {
+  set via [[ord::get_db_tech] findVia $name]
+  if {$via eq "NULL"} {
+    set via [[ord::get_db_block] findVia $name]
+  }
+  if {$via eq "NULL"} {
+    error "eco1: no via $name"
+  }
+  return $via
+}
+
+set tech [ord::get_db_tech]
+set held [dict create]
+set held_shapes 0
+set obstructions {}
+set ndr_shapes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [eco1_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      odb::dbSBox_create $swire [eco1_via $name] $x $y NONE
+    } else {
+      lassign $shape name x1 y1 x2 y2
+      set layer [$tech findLayer $name]
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        lappend ndr_shapes [list $name $x1 $y1 $x2 $y2 [$layer_rule getSpacing]]
+        if {$extra > 0 && [$layer getRoutingLevel] >= 4} {
+          lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+            [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+        }
+      }
+    }
+    incr held_shapes
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] [list $net $wire $swire $guides]
+}
+puts "eco1: [dict size $held] nets held, $held_shapes shapes, [llength $obstructions] obstructions for non-default\
+  spacing"
+
+proc eco1_guides_back {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+    set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $made setIsJumper $jumper
+    $made setIsConnectedToTerm $term
+  }
+}
+
+proc eco1_release {} {
+  foreach obstruction $::obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::obstructions {}
+  dict for {name item} $::held {
+    lassign $item net wire swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    eco1_guides_back $net $guides
+  }
+  set ::held [dict create]
+}
+
+# PIN ACCESS
+# The release's access points beside the new cells, which have none, stop the router as it writes its access points
+# back (a crash in dbITerm::setAccessPoint). The whole catalog is cleared, so that the router computes pin access for
+# every cell afresh. No shape changes.
+foreach inst [$block getInsts] {
+  $inst setPinAccessIdx -1
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+set masters_used [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_used [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters_used {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+puts "eco1: pin access of [dict size $masters_used] masters cleared, [llength [$block getAccessPoints]] access points\
+  of the block left"
+
+# ROUTING
+# Global routing sees only the nets of the edit, and the detailed router routes only them. A held wire that the
+# router names in a violation it leaves, or the held nets of a cell whose pin finds no access point (DRT-1231),
+# join the edit, lose their wires and are counted apart, and both routers run again from no wires of the edit, up
+# to four times.
+source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
 set cleared [dict create]
+
+proc eco1_join {net reason} {
+  lassign [dict get $::held [$net getName]] - wire swire guides
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  odb::dbWire_destroy $wire
+  eco1_guides_back $net $guides
+  dict unset ::held [$net getName]
+  dict set ::changed [$net getName] $net
+  dict set ::cleared [$net getName] $reason
+  incr ::rerouted
+}
+
+proc eco1_held_net {name} {
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    set net [[ord::get_db_block] findNet $candidate]
+    if {$net ne "NULL" && [dict exists $::held [$net getName]]} {
+      return $net
+    }
+  }
+  return ""
+}
+
 for {set attempt 1} {1} {incr attempt} {
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -verbose
   file delete $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1} message]
   set output [utl::teeStringEnd]
   set passes [regexp -all -inline {Number of violations = (\d+)} $output]
   puts "eco1: router run $attempt, violations after each pass: [join [lmap {line count} $passes {set count}] {, }]"
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || $attempt == 3} {
-    error "eco1: detailed routing stopped ($message)"
-  }
-  foreach {line pin} $pins {
-    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $cell]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco1: no cell for the pin $pin without access"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set cleared [$net getName] 1
+  set joined 0
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    foreach {line pin} $pins {
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $cell]]
+      }
+      if {$inst eq "NULL"} {
+        eco1_release
+        error "eco1: no cell for the pin $pin without access"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $held [$net getName]]} {
+          eco1_join $net "no access point at $pin"
+          incr joined
+        }
       }
     }
-    puts "eco1: $pin had no access point, the nets of $cell are rerouted too"
+    if {!$joined} {
+      eco1_release
+      error "eco1: detailed routing stopped ($message)"
+    }
+  } else {
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    if {![regexp {^violation type:} $text]} {
+      break
+    }
+    foreach {line type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source] && [set net [eco1_held_net [string range $source 4 end]]] ne ""} {
+          eco1_join $net "$type beside the edit"
+          incr joined
+        }
+      }
+    }
+    if {!$joined} {
+      break
+    }
+  }
+  puts "eco1: $joined held nets join the edit after router run $attempt"
+  if {$attempt == 4} {
+    eco1_release
+    error "eco1: the router still needs held nets after $attempt runs"
   }
 }
+dict for {name reason} $cleared {
+  puts "eco1: $name rerouted ($reason)"
+}
+set new_shapes {}
+dict for {name net} $changed {
+  foreach shape [eco1_shapes [$net getWire]] {
+    if {[lindex $shape 0] ne "via"} {
+      lappend new_shapes $shape
+    }
+  }
+}
+eco1_release
+puts "eco1: $rerouted nets rerouted ([llength $added] new, [dict size $cleared] held nets that joined the edit)"
 
 # The router ends after its last pass even with violations left, so they are counted here.
 set report [open $drc_report]
@@ -681,6 +962,30 @@ puts "eco1: the router left $violations violations"
 if {$violations > 0} {
   error "eco1: the router left $violations violations (see $drc_report)"
 }
+
+# Spacing of the new wires to held clock wires under a non-default rule, on every layer
+set ndr_close 0
+set ndr_nearest ""
+foreach shape $new_shapes {
+  lassign $shape layer x1 y1 x2 y2
+  foreach other $ndr_shapes {
+    lassign $other olayer ox1 oy1 ox2 oy2 spacing
+    if {$olayer ne $layer} {
+      continue
+    }
+    set dx [expr {max(0, max($ox1 - $x2, $x1 - $ox2))}]
+    set dy [expr {max(0, max($oy1 - $y2, $y1 - $oy2))}]
+    set gap [expr {max($dx, $dy)}]
+    if {$ndr_nearest eq "" || $gap < $ndr_nearest} {
+      set ndr_nearest $gap
+    }
+    if {$gap < $spacing} {
+      incr ndr_close
+    }
+  }
+}
+puts "eco1: new wire shapes closer to a held clock wire than its non-default spacing: $ndr_close (nearest\
+  [expr {$ndr_nearest eq "" ? "none" : [txbf_um $ndr_nearest]}] um)"
 
 # FINISH
 filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
@@ -698,25 +1003,23 @@ foreach inst [$block getInsts] {
 }
 
 # SIZE
-set rewired 0
-set clocks 0
+# A held wire that came back changed, or any other wire that changed beyond the edit, stops the round.
+set rewired {}
 dict for {name signature} [eco1_wiring] {
   if {[dict exists $changed $name] || ([dict exists $wiring $name] && [dict get $wiring $name] eq $signature)} {
     continue
   }
-  incr rewired
-  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-    incr clocks
-  }
+  lappend rewired $name
 }
 set removed [expr {[dict size $existing] - ([llength [$block getInsts]] - [llength $added] - $fill_added)}]
 puts "eco1: cells added [llength $added], cells removed [expr {$removed - $fill_removed}]"
 puts "eco1: fill removed $fill_removed, fill added $fill_added"
-puts "eco1: nets added [expr {[llength [$block getNets]] - $nets_before}], nets rerouted [expr {$rerouted + $rewired}]"
-puts "eco1:   $rerouted whose pins changed"
-puts "eco1:   $rewired others that the router rewired, $clocks of them clock nets and [dict size $cleared] cleared\
-  beside pins without access"
+puts "eco1: nets added [expr {[llength [$block getNets]] - $nets_before}], nets rerouted $rerouted\
+  ([dict size $cleared] of them held nets that joined the edit), other wires changed [llength $rewired]"
 puts "eco1: cells moved [llength $moved]"
+if {[llength $rewired]} {
+  error "eco1: [llength $rewired] wires outside the edit changed ([lrange $rewired 0 9])"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
