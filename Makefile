@@ -35,7 +35,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enabl
 SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
 
 
-.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-flow ci-eco1 ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
         check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -304,7 +304,7 @@ check-floorplan-bad:
 	  openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
-# The bench lane and the flow lane run side by side, and the checks of the placed database run together.
+# The function lanes and the flow lane run side by side, and the checks of the placed database run together.
 CI_STEP = flow/ci_step.sh
 
 # Every CI_STEP line below counts, the five placed-database checks of ci-placed included.
@@ -312,7 +312,7 @@ CI_STEP_COUNT = 14
 
 ci:
 	@rm -rf build/ci/steps
-	@$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-eco1
+	@$(MAKE) --no-print-directory -j 4 ci-function ci-bench ci-flow ci-eco1
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-summary:
@@ -323,6 +323,8 @@ ci-summary:
 
 ci-function:
 	@$(CI_STEP) signoff-fn $(MAKE) --no-print-directory signoff-fn
+
+ci-bench:
 	@$(CI_STEP) bench-every-l $(MAKE) --no-print-directory bench-every-l
 	@$(CI_STEP) check-xreset $(MAKE) --no-print-directory check-xreset
 	@$(CI_STEP) checks-bad $(MAKE) --no-print-directory -k checks-bad

@@ -291,8 +291,8 @@ above, the last column names what must cover each finding.
    * - V5
      - ``nets_rerouted`` = 46 was stated as exact, but incremental detailed routing can reroute neighbouring nets to clear a violation, so a correct edit can measure more.
      - low
-     - The planned 46 are the nets whose connections change. The script prints the nets rerouted beside pins without access on their own, and the run record gives the measured figure.
-     - ECO script size lines, run record
+     - The planned 46 are the nets whose connections change. A first trial of the script rerouted 220 (runs, r17), so the script now holds every other wire as fixed special wiring while it routes, counts any held net that must join the edit on its own line, and stops if any other wire changed.
+     - ECO script size lines, sign-off ``size`` figure ``nets_rerouted``, runs r17 and r18
    * - V6
      - The bench did not put both count steps in one cycle, did not time a read onto a count step, and after a core reset in mid-report read ``FB_COUNT`` only once, in the first cycle, where a late count from the killed report would still be unseen.
      - low
@@ -306,10 +306,10 @@ above, the last column names what must cover each finding.
    * - V8
      - Survivors remain in ``txbf_regs`` (``read_capture_valid`` inverted, for example), and the draw of seed 1 falls under the 85% bar, so part of the read path in the module that the ECO edits is not observed.
      - low
-     - Not fixed. The new cases do not target these survivors, so they must be killed by better tests or listed in ``signoff/pending`` with their figure.
-     - ``make eco1-mutants-regs``, open
+     - ``+test=fb_saturate`` gained five cases for them (``CSD_SHIFT`` writes, the ``STORE_DATA`` capture across an entry change and both resets, a commit as the last access before an AXI reset, a tone offered through a core reset). They catch 13 of the 34 survivors of the eight draws, and every draw now passes both bars (seed 1: 27 of 30). Of the 21 left, 17 cannot change the ports under the interface's clocking and reset rules and 4 change only access latency, which the interface leaves free; the specification argues each.
+     - ``make eco1-mutants-regs``
    * - V9
      - The plan named only RTL and bench patches, not the interface specification or the model, and did not say whether the hand-off views are built from the ECO's database.
      - low
-     - The interface specification gives version 2 and its reset value, the saturating counts and the read against a count step. The model does not hold ``FB_COUNT`` or ``CONFIG``, so it does not change. No target builds the hand-off views from ``build/eco1/eco1.odb`` yet.
-     - open
+     - The interface specification gives version 2 and its reset value, the saturating counts and the read against a count step. The model does not hold ``FB_COUNT`` or ``CONFIG``, so it does not change. ``make views-eco1`` builds the hand-off views from ``build/eco1/eco1.odb`` and compares the abstract's pins with release 1.2's.
+     - ``make views-eco1``

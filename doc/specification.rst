@@ -1467,12 +1467,109 @@ them show only beyond 64 reports, so only ``+test=fb_saturate`` catches them:
 * bit 6 of the dropped count's increment stuck at 0,
 * bit 14 of the dropped count's next value stuck at 0.
 
-The same draws leave one to six survivors each in register logic that the ECO
-does not touch (``read_capture_valid`` inverted, or ``decode_valid`` stuck at
-1 as the load of ``execute_index``, for example). The draw of seed 1 keeps 25
-of 30 and falls under the 85% bar for that reason, so the target fails. These
-mutant figures come from the bench before the read, reset and event cases
-above were added.
+The same draws left one to six survivors each in register logic that the ECO
+does not touch, and the draw of seed 1 kept 25 of 30, under the 85% bar. We
+gave ``+test=fb_saturate`` five cases for them, which run before the counts
+are driven. They add about 2,500 cycles and 180 AXI accesses, so the twelve
+runs still take about 17 s.
+
+* Each ``CSD_SHIFT`` register is written alone and all four are read back.
+* ``STORE_DATA`` words 1 to 11 are read after ``STORE_ENTRY`` has moved to
+  another entry, and must return the entry that word 0 read.
+* The same words must read 0 after an AXI reset and after a core reset.
+* A commit of word 11 is the last access before an AXI reset, once as the
+  second access after the previous AXI reset and once as the third. Entry 0,
+  where the reset moves ``STORE_ENTRY``, must keep its contents.
+* A tone offered through a core reset must transfer at edge E + 4 (interface
+  specification, section Resets).
+
+These cases catch 13 of the 34 survivors, and every draw now passes both bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Draw
+     - Caught of 30, before
+     - Caught of 30, now
+     - Control of 20, before
+     - Control of 20, now
+   * - default seed
+     - 28
+     - 30
+     - 18
+     - 18
+   * - seed 1
+     - 25
+     - 27
+     - 20
+     - 20
+   * - seed 2
+     - 28
+     - 29
+     - 16
+     - 16
+   * - seed 3
+     - 28
+     - 29
+     - 18
+     - 19
+   * - seed 4
+     - 26
+     - 29
+     - 18
+     - 18
+   * - seed 5
+     - 28
+     - 29
+     - 18
+     - 19
+   * - seed 6
+     - 29
+     - 29
+     - 20
+     - 20
+   * - seed 7
+     - 28
+     - 29
+     - 18
+     - 18
+
+Of the 21 survivors left, 17 can change nothing at the ports under the clocking
+of the interface specification (``axi_clk`` rises at every other ``core_clk``
+edge) and its minimum reset length of four cycles:
+
+* ``decode_valid`` stuck at 1 or inverted as the load of ``execute_index`` or
+  ``execute_select`` (five). The request address does not change from the
+  accept to the edge after the execute, because the front end hands over no
+  access before it has seen the acknowledge of the last one.
+* ``respond`` stuck at 1, set by a reset, set in every cycle or never
+  cleared (five). ``ack_toggle`` changes only for an access accepted after the
+  last reset, and that accept sets ``respond`` in any case. An access accepted
+  before an AXI reset ends within 6 core cycles, while the reset holds
+  ``ack_toggle`` at 0 for at least 8.
+* Bit 0 of ``ack_rdata`` or ``ack_resp`` changed while the register holds
+  (two). The core answers at a ``core_clk`` edge that is not an ``axi_clk``
+  edge, and the front end takes the answer at the next edge, before the
+  change.
+* ``stage1_ce`` stuck at 1. It adds reads of staging bank 1 whose data the
+  decoder never uses.
+* ``owner_idle`` taken from ``mapper_idle`` under HOST. The tone pipeline is
+  empty whenever HOST owns the store.
+* The write capture kept through a core reset. The owner is MAPPER after the
+  reset, and the change to HOST clears the capture.
+* ``host_rd`` set by a core reset. The owner is MAPPER from the same edge, so
+  the store ignores it.
+* ``read_wait`` stuck at 1 in ``read_finish``. ``host_rd_done`` follows only
+  a read that set ``read_wait``, or falls inside the core reset that cleared
+  it.
+
+The other four change only when an access is performed or answered, which the
+interface specification leaves free. ``read_wait`` inverted delays some
+accesses by one ``axi_clk`` cycle. ``core_block`` ignored in ``execute`` (two)
+or in ``read_finish`` lets an access whose last step falls on the first edge
+of a core reset finish with its own response instead of SLVERR. We keep all 21
+as survivors.
 
 Gate simulation, equivalence, timing and layout wait for the ECO's database.
 The edit adds gate levels to these paths, none of which has been timed yet:

@@ -1,6 +1,11 @@
 --- a/tb/txbf_tb.sv
 +++ b/tb/txbf_tb.sv
-@@ -14,6 +14,7 @@
+@@ -10,10 +10,12 @@
+   localparam logic [15:0] ADDR_FB_STATUS    = 16'h0020;
+   localparam logic [15:0] ADDR_FB_EVENTS    = 16'h0024;
+   localparam logic [15:0] ADDR_FB_COUNT     = 16'h0028;
++  localparam logic [15:0] ADDR_CSD_SHIFT    = 16'h0030;
+   localparam logic [15:0] ADDR_STORE_ENTRY  = 16'h0040;
    localparam logic [15:0] ADDR_STORE_DATA   = 16'h0080;
    localparam logic [15:0] ADDR_RU_MAP       = 16'h0100;
    localparam logic [31:0] ID_VALUE          = 32'h5458_4246;
@@ -8,7 +13,7 @@
  
    localparam logic [1:0] MAPPER  = 2'd0;
    localparam logic [1:0] DECODER = 2'd1;
-@@ -51,6 +52,7 @@
+@@ -51,6 +53,7 @@
    localparam int     FIFO_SIZE      = 16384;
    localparam int     WAIT_LIMIT     = 40000;   // core cycles for any one wait
    localparam longint WATCHDOG_EDGES = 200000;
@@ -16,7 +21,7 @@
    localparam longint NEVER          = 64'h3fff_ffff_ffff_ffff;
  
    // DUT PORTS
-@@ -743,6 +745,8 @@
+@@ -743,6 +746,8 @@
        fail("unknown rresp");
    endtask
  
@@ -25,7 +30,7 @@
    // CYCLE SCHEDULER
    // Inputs change at the falling edge of core_clk and the ports are sampled a quarter period
    // later, so both stay clear of the rising edges. AXI works only on falling edges that
-@@ -756,7 +760,7 @@
+@@ -756,7 +761,7 @@
      if (axi_turn)
        drive_axi();
      #(quarter_ns);
@@ -34,7 +39,7 @@
        fail("watchdog");
      check_known();
      sample_chain(edge_count + 1);
-@@ -944,7 +948,7 @@
+@@ -944,7 +949,7 @@
      read_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff);
      read_register(ADDR_CONFIG, config_word);
      lanes = int'(config_word[3:0]);
@@ -43,7 +48,7 @@
        fail($sformatf("CONFIG reads %h", config_word));
      slot_cycles = (16 + lanes - 1) / lanes;
    endtask
-@@ -1670,7 +1674,7 @@
+@@ -1670,7 +1675,7 @@
        if (waited > WAIT_LIMIT)
          fail("read offered during the core reset never answered");
      end
@@ -52,7 +57,7 @@
        fail($sformatf("read offered during the core reset gave response %0d data %h", rd_resp, rd_data));
      finish_pass();
  
-@@ -1779,7 +1783,7 @@
+@@ -1779,7 +1784,7 @@
        if (waited > WAIT_LIMIT)
          fail("read offered at the end of the second AXI reset never answered");
      end
@@ -61,7 +66,7 @@
        fail($sformatf("read after the AXI reset gave response %0d data %h", rd_resp, rd_data));
      finish_pass();
      run_script();
-@@ -1918,6 +1922,343 @@
+@@ -1918,6 +1923,473 @@
      run_script();
    endtask
  
@@ -308,11 +313,138 @@
 +             READ_OFFSET_FIRST, READ_OFFSET_LAST);
 +  endtask
 +
++  // REGISTER WINDOW, SHIFTS AND RESETS
++  task automatic random_entry(output logic [383:0] word);
++    logic [31:0] part;
++    for (int index = 0; index < 12; index++) begin
++      next_random(part);
++      word[32 * index +: 32] = part;
++    end
++  endtask
++
++  task automatic expect_entry(input logic [8:0] entry, input logic [383:0] expected, input string step);
++    logic [383:0] word;
++    window_read(entry, word);
++    if (word !== expected)
++      fail($sformatf("%s: entry %0d reads %h, expected %h", step, entry, word, expected));
++  endtask
++
++  task automatic expect_capture(input logic [383:0] expected, input string step);
++    logic [31:0] data;
++    for (int index = 1; index < 12; index++) begin
++      read_register(ADDR_STORE_DATA + 16'(4 * index), data);
++      if (data !== expected[32 * index +: 32])
++        fail($sformatf("%s: STORE_DATA[%0d] reads %h, expected %h", step, index, data, expected[32 * index +: 32]));
++    end
++  endtask
++
++  task automatic pulse_axi_reset();
++    assert_axi_reset();
++    cycles(10);
++    release_axi_reset();
++  endtask
++
++  // Each shift is written alone and all four are read back, so a write that also lands in
++  // another shift shows.
++  task automatic shift_writes();
++    logic [10:0] shifts [4] = '{11'h0a5, 11'h15a, 11'h2c3, 11'h43c};
++    for (int chain = 0; chain < 4; chain++)
++      write_expect(ADDR_CSD_SHIFT + 16'(4 * chain), {21'd0, shifts[chain]}, OKAY);
++    for (int chain = 0; chain < 4; chain++) begin
++      shifts[chain] = ~shifts[chain];
++      write_expect(ADDR_CSD_SHIFT + 16'(4 * chain), {21'd0, shifts[chain]}, OKAY);
++      for (int other = 0; other < 4; other++)
++        read_expect(ADDR_CSD_SHIFT + 16'(4 * other), {21'd0, shifts[other]}, 32'hffff_ffff);
++    end
++  endtask
++
++  // Words 1 to 11 come from the read capture, which a new STORE_ENTRY leaves as it is and an
++  // AXI reset clears.
++  task automatic capture_cases();
++    logic [383:0] first;
++    logic [383:0] second;
++    random_entry(first);
++    random_entry(second);
++    window_write(9'd200, first);
++    window_write(9'd201, second);
++
++    expect_entry(9'd200, first, "entry 200");
++    write_expect(ADDR_STORE_ENTRY, 32'd201, OKAY);
++    expect_capture(first, "capture of entry 200 with STORE_ENTRY at 201");
++
++    pulse_axi_reset();
++    read_expect(ADDR_STORE_ENTRY, 32'd0, 32'hffff_ffff);
++    expect_capture('0, "capture after an AXI reset");
++    expect_entry(9'd201, second, "entry 201 after an AXI reset");
++  endtask
++
++  // The last access before an AXI reset must be performed once. It is a commit of word 11,
++  // because a second commit would write entry 0, where the reset moves STORE_ENTRY. The commit
++  // is the second access after an AXI reset in one round and the third in the other, so that
++  // both an even and an odd count of accesses lead up to the next reset.
++  task automatic commit_before_axi_reset();
++    logic [383:0] entry_zero;
++    logic [31:0]  last_word;
++    random_entry(entry_zero);
++    window_write(9'd0, entry_zero);
++    for (int extra = 0; extra < 2; extra++) begin
++      pulse_axi_reset();
++      for (int count = 0; count < extra; count++)
++        read_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff);
++      next_random(last_word);
++      write_expect(ADDR_STORE_ENTRY, 32'(300 + extra), OKAY);
++      write_expect(ADDR_STORE_DATA + 16'd44, last_word, OKAY);
++      pulse_axi_reset();
++      expect_entry(9'(300 + extra), {last_word, 352'd0}, "word 11 alone committed after an AXI reset");
++      expect_entry(9'd0, entry_zero, "entry 0 after a commit followed by an AXI reset");
++    end
++  endtask
++
++  // A tone offered through a core reset transfers at E + 4, one edge after the port window.
++  // The read capture still holds entry 0 from the step before and must read as zero after the
++  // reset.
++  task automatic core_reset_cases();
++    int waited = 0;
++    int accepted;
++    set_owner(MAPPER);
++    assert_core_reset();
++    while (edge_count < core_logic_first)
++      @(posedge core_clk);
++
++    accepted = tones_accepted;
++    start_pass();
++    cycles(4);
++    release_core_reset();
++    while (tones_accepted == accepted) begin
++      @(posedge core_clk);
++      waited++;
++      if (waited > WAIT_LIMIT)
++        fail("tone offered through a core reset never taken");
++    end
++    if (tone_in_edge != core_port_last + 1)
++      fail($sformatf("tone offered through a core reset transferred at edge %0d, not %0d",
++                     tone_in_edge, core_port_last + 1));
++    finish_pass();
++
++    set_owner(HOST);
++    expect_capture('0, "capture after a core reset");
++  endtask
++
++  task automatic register_cases();
++    set_owner(HOST);
++    shift_writes();
++    capture_cases();
++    commit_before_axi_reset();
++    core_reset_cases();
++    $display("shift writes, read capture, commit before an AXI reset and a tone through a core reset checked");
++  endtask
++
 +  task automatic test_fb_saturate();
 +    logic [31:0] status;
 +    logic [31:0] value;
 +    watchdog_edges = SATURATE_EDGES;
 +    load_reports();
++    load_tones();
 +    valid_first = 1;
 +    valid_last = unit_last(valid_first);
 +    short_beat = valid_last + 1;
@@ -325,6 +457,9 @@
 +    // version 2, both counts at zero
 +    read_expect(ADDR_CONFIG, {VERSION, 20'd0, 4'(lanes)}, 32'hffff_ffff);
 +    check_counts("after the first reset");
++
++    // register logic beside the counts
++    register_cases();
 +
 +    // reads across the count edges of a report pair
 +    set_owner(DECODER);
@@ -405,7 +540,7 @@
    // MAIN
    initial begin
      int seed;
-@@ -1977,6 +2318,8 @@
+@@ -1977,6 +2449,8 @@
        test_axi_reset();
      else if (test_name == "axi")
        test_axi();

@@ -22,6 +22,9 @@ CODEBOOK = 0
 # short reports in the burst unit
 BURST = 256
 
+# tones offered through a core reset
+TONES = 4
+
 
 def frames_outcomes(frames):
     ingest = model.Ingest()
@@ -53,18 +56,42 @@ def units():
     return [valid, short, burst]
 
 
+# A core reset leaves every Nss at 0, so these tones give zero samples whatever the map's bases.
+def tones():
+    rng = random.Random(113)
+    ru_map = [(0, 0)] * model.RU_COUNT
+    used = [k for k in range(-model.USED_TONE_MAX, model.USED_TONE_MAX + 1) if model.is_used_tone(k)]
+    pass_tones = []
+    chain = []
+    for index in range(TONES):
+        k = rng.choice(used)
+        data = model.pack_tone([(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(4)])
+        end = index == TONES - 1
+        pass_tones.append((int(end) << 108) | ((k & 0xFFF) << 96) | data)
+        chain.append(model.process_tone(data, k, ru_map, [0, 0, 0, 0], {}))
+    return pass_tones, chain
+
+
+def write_file(kind, words, digits):
+    assert len(words) < 4096
+    with open(os.path.join(HERE, f"fb_saturate_{kind}.hex"), "w") as handle:
+        handle.write(HEADER)
+        handle.write(f"{len(words):0{digits}x}\n")
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
 def main():
     words = []
     for frames in units():
         for index, (data, first, last) in enumerate(frames):
             unit_end = index == len(frames) - 1
             words.append((int(unit_end) << 66) | (int(first) << 65) | (int(last) << 64) | data)
-    assert len(words) < 4096
-    with open(os.path.join(HERE, "fb_saturate_fb.hex"), "w") as handle:
-        handle.write(HEADER)
-        handle.write(f"{len(words):017x}\n")
-        for word in words:
-            handle.write(f"{word:017x}\n")
+    write_file("fb", words, 17)
+
+    pass_tones, chain = tones()
+    write_file("tones", pass_tones, 28)
+    write_file("chain", chain, 28)
     return 0
 
 
