@@ -1400,10 +1400,20 @@ cleared before routing, because the router crashes as it writes access
 points back where old and new cells are mixed, and the router computes it
 again for every cell.
 
+The router does not apply the corner spacing rules of M2 and M3 against
+special wiring. Routed that way, the edit left 13 corner spacing markers
+between new and held wires, which the router's own checker reports once all
+wires are regular again and of which the DRC deck found the 10 in the windows
+it ran. With every wire back in place, the script therefore runs the router's
+checker over the box of the new wires, once with them and once without them.
+Each marker that only the new wires bring gets a small obstruction in its
+place, and the round routes the 46 nets again, up to five times. The
+obstructions are removed before the database is written.
+
 A held net that the router names in a violation it cannot clear, or one on a
 pin that finds no access point, joins the edit, is rerouted and counted on a
-line of its own, and the round routes again, up to four times. A held wire
-that comes back changed stops the round.
+line of its own. None is planned. A held wire that comes back changed stops
+the round.
 
 Targets
 -------

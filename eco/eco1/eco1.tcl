@@ -752,48 +752,54 @@ proc eco1_via {name} {
 
 set tech [ord::get_db_tech]
 set held [dict create]
-set held_shapes 0
 set obstructions {}
 set ndr_shapes {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
-    continue
-  }
-  set rule [$net getNonDefaultRule]
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [eco1_shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - name x y
-      odb::dbSBox_create $swire [eco1_via $name] $x $y NONE
-    } else {
-      lassign $shape name x1 y1 x2 y2
-      set layer [$tech findLayer $name]
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-      if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
-        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-        lappend ndr_shapes [list $name $x1 $y1 $x2 $y2 [$layer_rule getSpacing]]
-        if {$extra > 0 && [$layer getRoutingLevel] >= 4} {
-          lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
-            [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+
+proc eco1_hold {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set shapes 0
+  set ::ndr_shapes {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $::changed [$net getName]]} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [eco1_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - name x y
+        odb::dbSBox_create $swire [eco1_via $name] $x $y NONE
+      } else {
+        lassign $shape name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+          set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+          lappend ::ndr_shapes [list $name $x1 $y1 $x2 $y2 [$layer_rule getSpacing]]
+          if {$extra > 0 && [$layer getRoutingLevel] >= 4} {
+            lappend ::obstructions [odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] \
+              [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+          }
         }
       }
+      incr shapes
     }
-    incr held_shapes
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set ::held [$net getName] [list $net $wire $swire $guides]
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  $wire detach
-  $net setSpecial
-  dict set held [$net getName] [list $net $wire $swire $guides]
+  puts "eco1: [dict size $::held] nets held, $shapes shapes, [llength $::obstructions] obstructions for non-default\
+    spacing"
 }
-puts "eco1: [dict size $held] nets held, $held_shapes shapes, [llength $obstructions] obstructions for non-default\
-  spacing"
 
 proc eco1_guides_back {net guides} {
   foreach guide $guides {
@@ -848,11 +854,27 @@ puts "eco1: pin access of [dict size $masters_used] masters cleared, [llength [$
 # ROUTING
 # Global routing sees only the nets of the edit, and the detailed router routes only them. A held wire that the
 # router names in a violation it leaves, or the held nets of a cell whose pin finds no access point (DRT-1231),
-# join the edit, lose their wires and are counted apart, and both routers run again from no wires of the edit, up
-# to four times.
+# join the edit, lose their wires and are counted apart. The router does not apply the corner spacing rules of M2
+# and M3 against special wiring, so with every wire back in place the router's checker is run over the new wires,
+# once with them and once without. A marker that only the new wires bring gets a small keep-out in its place, and
+# both routers run again from no wires of the edit, up to five times. The router also ignores obstructions this
+# small, so a keep-out is special wiring of a net of its own, which exists only while the router runs.
 source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
+set check_report $::env(REPORTS_DIR)/5_eco1_check.rpt
 set cleared [dict create]
+set keepouts {}
+
+proc eco1_keepouts {} {
+  set net [odb::dbNet_create [ord::get_db_block] eco1_keepout]
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach keepout $::keepouts {
+    lassign $keepout layer x1 y1 x2 y2
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  }
+  return $net
+}
 
 proc eco1_join {net reason} {
   lassign [dict get $::held [$net getName]] - wire swire guides
@@ -877,12 +899,43 @@ proc eco1_held_net {name} {
   return ""
 }
 
+# Markers of the router's checker over a box, each as {type sources layer x1 y1 x2 y2} in database units. The
+# checker runs in a session of its own on a copy of the database, because in this session it reads the router's
+# last view, in which the held nets are special.
+proc eco1_check {box} {
+  file delete $::check_report
+  set copy $::env(RESULTS_DIR)/5_eco1_check.odb
+  write_db $copy
+  exec env TXBF_CHECK_DB=$copy TXBF_CHECK_BOX=$box TXBF_CHECK_OUT=$::check_report \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(TXBF_ROOT)/eco/eco1/eco1_check.tcl >@ stdout 2>@ stderr
+  file delete $copy
+  if {![file exists $::check_report]} {
+    error "eco1: the router's checker wrote no report"
+  }
+  set report [open $::check_report]
+  set text [read $report]
+  close $report
+  set markers {}
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+  foreach {line type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    lappend markers [list [string trim $type] [lsort [split [string trim $sources]]] $layer [txbf_dbu $x1] \
+      [txbf_dbu $y1] [txbf_dbu $x2] [txbf_dbu $y2]]
+  }
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "eco1: unread lines in $::check_report"
+  }
+  return $markers
+}
+
 for {set attempt 1} {1} {incr attempt} {
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  eco1_hold
+  set keepout_net [eco1_keepouts]
   global_route -verbose
   file delete $drc_report
   utl::teeStringBegin
@@ -919,10 +972,7 @@ for {set attempt 1} {1} {incr attempt} {
     set report [open $drc_report]
     set text [read $report]
     close $report
-    if {![regexp {^violation type:} $text]} {
-      break
-    }
-    foreach {line type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+    foreach {line type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
       foreach source [split [string trim $sources]] {
         if {[string match net:* $source] && [set net [eco1_held_net [string range $source 4 end]]] ne ""} {
           eco1_join $net "$type beside the edit"
@@ -930,14 +980,63 @@ for {set attempt 1} {1} {incr attempt} {
         }
       }
     }
-    if {!$joined} {
+  }
+  eco1_release
+  odb::dbNet_destroy $keepout_net
+  if {$joined} {
+    puts "eco1: $joined held nets join the edit after router run $attempt"
+  } elseif {[regexp {violation type:} $text]} {
+    break
+  } else {
+    # Checker over the new wires, with and without them
+    set x1 ""
+    dict for {name net} $changed {
+      foreach shape [eco1_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape - - a b
+          set shape [list - $a $b $a $b]
+        }
+        lassign $shape - a b c d
+        if {$x1 eq ""} {
+          lassign [list $a $b $c $d] x1 y1 x2 y2
+        }
+        lassign [list [expr {min($x1, $a)}] [expr {min($y1, $b)}] [expr {max($x2, $c)}] [expr {max($y2, $d)}]] \
+          x1 y1 x2 y2
+      }
+    }
+    set margin [txbf_dbu 1]
+    set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    set with [eco1_check $box]
+    set wires [dict create]
+    dict for {name net} $changed {
+      set wire [$net getWire]
+      $wire detach
+      dict set wires $name $wire
+    }
+    set without [eco1_check $box]
+    dict for {name wire} $wires {
+      $wire attach [dict get $changed $name]
+    }
+    set brought {}
+    foreach marker $with {
+      if {$marker ni $without} {
+        lappend brought $marker
+      }
+    }
+    puts [format "eco1: checker over (%.3f, %.3f) to (%.3f, %.3f) after router run %d: %d markers, %d without the\
+      new wires, %d brought by them" {*}[lmap value $box {txbf_um $value}] $attempt [llength $with] \
+      [llength $without] [llength $brought]]
+    if {![llength $brought]} {
       break
     }
+    foreach marker $brought {
+      lassign $marker type sources layer a b c d
+      puts "eco1:   $type on $layer at ([txbf_um $a], [txbf_um $b]) between $sources"
+      lappend keepouts [list $layer [expr {$a - 1}] [expr {$b - 1}] [expr {$c + 1}] [expr {$d + 1}]]
+    }
   }
-  puts "eco1: $joined held nets join the edit after router run $attempt"
-  if {$attempt == 4} {
-    eco1_release
-    error "eco1: the router still needs held nets after $attempt runs"
+  if {$attempt == 5} {
+    error "eco1: the new wires still need changes after $attempt router runs"
   }
 }
 dict for {name reason} $cleared {
@@ -951,8 +1050,8 @@ dict for {name net} $changed {
     }
   }
 }
-eco1_release
-puts "eco1: $rerouted nets rerouted ([llength $added] new, [dict size $cleared] held nets that joined the edit)"
+puts "eco1: $rerouted nets rerouted ([llength $added] new, [dict size $cleared] held nets that joined the edit),\
+  [llength $keepouts] keep-outs from the checker"
 
 # The router ends after its last pass even with violations left, so they are counted here.
 set report [open $drc_report]
