@@ -980,6 +980,30 @@ for {set attempt 1} {1} {incr attempt} {
         }
       }
     }
+    # A keep-out that the router cannot keep clear stands where a new wire has no other way, so it goes, and the held
+    # wires of its marker join the edit instead.
+    set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+    foreach {line sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+      if {"net:eco1_keepout" ni [split [string trim $sources]]} {
+        continue
+      }
+      lassign [lmap value [list $x1 $y1 $x2 $y2] {txbf_dbu $value}] x1 y1 x2 y2
+      set kept {}
+      foreach keepout $keepouts {
+        lassign $keepout klayer a b c d marker_sources
+        if {$klayer eq $layer && $c >= $x1 && $a <= $x2 && $d >= $y1 && $b <= $y2} {
+          foreach source $marker_sources {
+            if {[string match net:* $source] && [set net [eco1_held_net [string range $source 4 end]]] ne ""} {
+              eco1_join $net "corner spacing to a new wire where no keep-out fits"
+              incr joined
+            }
+          }
+        } else {
+          lappend kept $keepout
+        }
+      }
+      set keepouts $kept
+    }
   }
   eco1_release
   odb::dbNet_destroy $keepout_net
@@ -1032,7 +1056,7 @@ for {set attempt 1} {1} {incr attempt} {
     foreach marker $brought {
       lassign $marker type sources layer a b c d
       puts "eco1:   $type on $layer at ([txbf_um $a], [txbf_um $b]) between $sources"
-      lappend keepouts [list $layer [expr {$a - 1}] [expr {$b - 1}] [expr {$c + 1}] [expr {$d + 1}]]
+      lappend keepouts [list $layer [expr {$a - 1}] [expr {$b - 1}] [expr {$c + 1}] [expr {$d + 1}] $sources]
     }
   }
   if {$attempt == 5} {
