@@ -423,3 +423,8 @@ flip-flops and macro clock pins, within the 60 ps aim of the specification.
 The README's status section gives the figures against each target and the
 open items. Release 1.1 (r14) was also signed off; release 1.2 replaces it.
 Release 1.0, the routed database of r11, was not signed off.
+
+ECO 1 (saturating feedback counts, version 2 in ``CONFIG``) changes no port,
+pin or port budget. It is not yet signed off (runs/r18_eco1_held_wiring.rst).
+Its views come from ``make views-eco1`` into ``build/views_eco1``, which also
+checks that the abstract gives release 1.2's pins.

@@ -1581,8 +1581,7 @@ or in ``read_finish`` lets an access whose last step falls on the first edge
 of a core reset finish with its own response instead of SLVERR. We keep all 21
 as survivors.
 
-Gate simulation, equivalence, timing and layout wait for the ECO's database.
-The edit adds gate levels to these paths, none of which has been timed yet:
+The edit adds gate levels to these paths:
 
 * each count's flip-flops to its own flip-flops in ``u_regs``, through up to
   four new levels (two OR5, the OAI21 and, for ``_4465_``, the new inverter),
@@ -1596,7 +1595,10 @@ The edit adds gate levels to these paths, none of which has been timed yet:
 
 If one of them fails, the new cell on it is given a stronger size in the
 script. That changes no size figure, because the new cells are not in the
-release database.
+release database. On the first routed ECO database none failed: sign-off
+timed setup at +10.05 ps at SS, on the same ``axi_clk`` path as release 1.2,
+and hold at +23.2 ps at SS and +5.6 ps at FF. Gate simulation, equivalence
+and the RTL check passed on it too (runs, r18).
 
 
 References

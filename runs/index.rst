@@ -199,6 +199,28 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,422
      - 11,805
+   * - `r17_eco1_layout <r17_eco1_layout.rst>`__
+     - e155b94
+     - first ECO 1 layout round on release 1.2: 10 cells added, router 0 violations, 220 nets rerouted against the planned 46; sign-off run in part
+     - +9.7 (flow extraction)
+     - 0
+     - included in core_clk figures
+     - +22.9 at SS, +5.6 at FF
+     - 0
+     - 0 in the checks run
+     - 87,181
+     - n/a
+   * - `r18_eco1_held_wiring <r18_eco1_held_wiring.rst>`__
+     - 6a2cf08
+     - ECO 1 on release 1.2 with every other wire held: 46 nets rerouted, router 0 violations; sign-off of the ECO database failed drc (10 corner spacing markers) and routing (rules run stopped for lack of memory); release 1.2 judged again, SIGNOFF PASS
+     - +10.1 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +23.2 at SS, +5.6 at FF
+     - 0
+     - 10
+     - 87,181
+     - 11,749
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

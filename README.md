@@ -22,7 +22,8 @@ SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and
 not applicable), and every own check passed on the same database (runs/r15). `signoff
 run signoff/txbf.toml --release` on the same database, at commit e155b94, ended in SIGNOFF
 PASS with 29 checks passed, the recorded figures among them, and `make views` built and read
-back every hand-off view. Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
+back every hand-off view. `make signoff` at 6a2cf08 and at 0ae86be rebuilt it byte for byte and judged it again
+with the same verdict and figures (runs/r18). Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
 | Target (specification) | Measured, r15 |
@@ -58,10 +59,22 @@ Open items:
   database): 16 cells resized, the block routed again with 0 violations, setup +16.1 to
   +33.1 ps. Its sign-off passed every check but `record`, which compares a trial with
   release 1.2's recorded figures.
-* ECO 1 (saturating feedback counts, version 2) is planned and reviewed, and its patches
-  and bench are in `eco/`. Its layout script routed the 10 cells on release 1.2 with 0
-  violations and no cell moved, but rerouted 220 nets against the planned 46, and only part
-  of its sign-off has run (runs/r17), so release 1.3 is not declared.
+* ECO 1 (saturating feedback counts, version 2) is not yet signed off, so release 1.3 is
+  not declared (runs/r18). Its layout script now holds every wire that the edit leaves
+  alone and routes only the 46 changed nets (r17 rerouted 220). `make signoff` at 6a2cf08
+  built the ECO database (46 nets rerouted, no other wire changed, router 0 violations in
+  2 minutes) and judged both configurations: release 1.2 passed, and ECO 1 failed `drc`
+  with 10 corner-to-corner spacing markers between new and held wires, which the router
+  does not check against held wiring, and `routing`, whose rules run was stopped by the
+  kernel for lack of memory. The script now runs the router's checker and routes again
+  around keep-outs; at 0ae86be one keep-out could not be kept clear, and at 0d4099e the
+  held net beside it joined the edit (47 nets against the planned 46) and the detailed
+  router then stopped with DRT-0218 on that net, so no clean ECO database exists yet.
+  `make signoff` at 0d4099e therefore stops after judging release 1.2. `signoff/pending`
+  lists `txbf-eco1:drc` and `txbf-eco1:routing`.
+* The ECO bench gained five cases for the register-logic survivors of the `txbf_regs`
+  draws, and every draw of `make eco1-mutants-regs` now passes both bars; 21 survivors are
+  left, argued in the specification (section ECO 1).
 
 ## Build, test and sign off
 
@@ -73,9 +86,10 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
-| `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; about 101 minutes at 8 threads a stage |
+| `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; about 101 minutes at 8 threads a stage for release 1.2, and 66 more for ECO 1 and both judgements |
 | `signoff run signoff/txbf.toml --release -j 6 --out build/signoff_release` | the release database against the release bars, after `make signoff` |
 | `make views` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of the release database, each read back |
+| `make views-eco1` | the same views of ECO 1's database in `build/views_eco1`, whose abstract must give release 1.2's pins, after `make views` |
 | `make signoff-6-final` | the same judgement of the flow's routed database before the ECO stage |
 | `make eco-trial` | the ECO round on a database where it must change cells, in folders of its own |
 
@@ -96,6 +110,6 @@ Smaller targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `e
 | `constraints/`, `flow/` | SDC by mode; flow settings and Tcl for pins, macros, power grid, scan, clocks and ECO |
 | `checks/` | own checks: four-state reset, scan shift, clock tree, Vt share, bench figures |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
-| `eco/` | ECO 1 patches and make rules |
+| `eco/` | ECO 1 patches, layout script and make rules |
 | `doc/` | specification, interface, integration notes, model notes, design review |
 | `runs/` | run table, run records, layout picture |
