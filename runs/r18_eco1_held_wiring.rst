@@ -96,6 +96,31 @@ The router's own checker, run on that database and on release 1.2 over the
 same box, found 13 corner spacing markers that only the new wires bring. The
 router does not apply the corner spacing rules against special wiring.
 
+Excerpts of the round's log and of the sign-off run at 6a2cf08:
+
+.. code-block:: text
+
+   eco1: router run 1, violations after each pass: 180, 12, 1, 1, 0
+   eco1: cells added 10, cells removed 0
+   eco1: nets added 10, nets rerouted 46 (0 of them held nets that joined the edit), other wires changed 0
+   eco1: after the edit, SS setup 10.1 ps, hold 23.2 ps
+   eco1: after the edit, FF setup 269.9 ps, hold 5.6 ps
+   SIGNOFF PASS txbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  drc          3 of 5 items passed, 965 s
+           fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (169.77, 91.12) in txbf, (183.27, 88.93) in txbf, (151.19, 93.83) in txbf; stock blocks have none
+           fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (167.21, 92.44) in txbf, (174.56, 92.04) in txbf, (172.68, 91.18) in txbf and 4 more; stock blocks have none
+   SIGNOFF FAIL txbf-eco1 (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+And of the rounds at 0ae86be and 0d4099e:
+
+.. code-block:: text
+
+   eco1: checker over (34.964, 79.735) to (202.996, 102.689) after router run 1: 87 markers, 72 without the new wires, 15 brought by them
+   eco1: router run 2, violations after each pass: 190, 10, 9, 3, 3, 2, 2, 2, ... 2
+   eco1: the router left 2 violations                                   (0ae86be)
+   eco1: 1 held nets join the edit after router run 2                   (0d4099e)
+   [ERROR DRT-0218] Guide is not connected to design for net host_rdata\[12\]
+
 Keep-outs, commit 0ae86be
 -------------------------
 
