@@ -1398,7 +1398,8 @@ obstructions around their shapes, and the script measures the spacing of the
 new wires to them on every layer. The pin access catalog of the release is
 cleared before routing, because the router crashes as it writes access
 points back where old and new cells are mixed, and the router computes it
-again for every cell.
+again for every cell. It is cleared before every router run, since global
+routing starts each net at its pins' preferred access points.
 
 The router does not apply the corner spacing rules of M2 and M3 against
 special wiring. Routed that way, the edit left 13 corner spacing markers
@@ -1406,14 +1407,26 @@ between new and held wires, which the router's own checker reports once all
 wires are regular again and of which the DRC deck found the 10 in the windows
 it ran. With every wire back in place, the script therefore runs the router's
 checker over the box of the new wires, once with them and once without them.
-Each marker that only the new wires bring gets a small obstruction in its
-place, and the round routes the 46 nets again, up to five times. The
-obstructions are removed before the database is written.
+Each marker that only the new wires bring gets a small keep-out in its
+place, as special wiring of a net of its own, and the round routes the nets
+of the edit again, up to eight router runs in all. The keep-outs are removed
+before the database is written.
 
-A held net that the router names in a violation it cannot clear, or one on a
-pin that finds no access point, joins the edit, is rerouted and counted on a
-line of its own. None is planned. A held wire that comes back changed stops
-the round.
+A held net that the router names in a violation it cannot clear, one beside
+a keep-out that the router cannot keep clear, or one on a pin that finds no
+access point, joins the edit, is rerouted and counted on a line of its own.
+None is planned. A held wire that comes back changed stops the round.
+
+The detailed router keeps its view of the design from its first run in an
+OpenROAD session. A joined net, which turns from special to regular wiring
+between runs, stopped it with DRT-0218 (a guide not connected to the design)
+at 0d4099e, while the same database written out and routed in a new session
+routed; and a second run in one session ignored the keep-outs added after
+the first. Each router run therefore has a session of its own: a session
+that needs another run writes the joined nets, the keep-outs and the number
+of the next run to a restart file and ends, and ``make eco1-layout`` starts
+the round again from the release database, whose steps up to routing repeat
+exactly.
 
 Targets
 -------

@@ -64,8 +64,10 @@ eco1-vectors:
 
 # LAYOUT ROUND
 # The netlist edit of the plan on the release database, as flow variant eco1 under build/eco1, then the flow's finish
-# and GDS steps on its result. The round reads the release's own extraction from the final report of flow variant eco.
-# It is a stage like the flow's: it runs again only when the content of its inputs changes.
+# and GDS steps on its result. A round in which held nets join the edit ends with a restart file, and the next
+# session (log 5_eco1_N) starts again from the release database with what that file holds. The round reads the
+# release's own extraction from the final report of flow variant eco. It is a stage like the flow's: it runs again
+# only when the content of its inputs changes.
 ECO1_START = $(BUILD)/release.odb
 ECO1_START_RESULTS = $(ECO_RESULTS)
 ECO1_LAYOUT = $(ECO1)/results/asap7/txbf/eco1
@@ -87,8 +89,12 @@ $(ECO1)/stamps/layout.sha: FORCE
 	  mkdir -p $(ECO1_LAYOUT) && \
 	  cp $(ECO1_START) $(ECO1_LAYOUT)/release.odb && \
 	  cp $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_LAYOUT)/release.sdc && \
-	  $(ECO1_LAYOUT_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
-	    TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef && \
+	  for session in 1 2 3 4 5 6 7 8 9; do \
+	    $(ECO1_LAYOUT_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_eco1_$$session \
+	      TXBF_RELEASE_SPEF=$(abspath $(ECO1_START_RESULTS))/6_final.spef && break; \
+	    test -f $(ECO1_LAYOUT)/5_eco1_restart.tcl || exit 1; \
+	  done && \
+	  test ! -f $(ECO1_LAYOUT)/5_eco1_restart.tcl && \
 	  $(ECO1_LAYOUT_RUN) do-finish do-gds && \
 	  cp $(ECO1_LAYOUT)/6_final.odb $(ECO1)/eco1.odb && \
 	  cp $(ECO1_LAYOUT)/6_final.v $(ECO1)/eco1.v && \

@@ -827,29 +827,35 @@ proc eco1_release {} {
 
 # PIN ACCESS
 # The release's access points beside the new cells, which have none, stop the router as it writes its access points
-# back (a crash in dbITerm::setAccessPoint). The whole catalog is cleared, so that the router computes pin access for
-# every cell afresh. No shape changes.
-foreach inst [$block getInsts] {
-  $inst setPinAccessIdx -1
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
+# back (a crash in dbITerm::setAccessPoint). Global routing also starts each net at its pins' preferred access
+# points, and those that a router run writes for a held net's pins need not be where the next run puts them once that
+# net joins the edit (DRT-0218, a guide not connected to a pin, at 0d4099e). The whole catalog is therefore cleared
+# before every router run, so that both routers compute pin access for every cell afresh. No shape changes.
 set masters_used [dict create]
 foreach inst [$block getInsts] {
   dict set masters_used [[$inst getMaster] getName] [$inst getMaster]
 }
-dict for {name master} $masters_used {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
-        $mpin clearPinAccess $index
+
+proc eco1_clear_access {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {name master} $::masters_used {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
+          $mpin clearPinAccess $index
+        }
       }
     }
   }
+  puts "eco1: pin access of [dict size $::masters_used] masters cleared, [llength [$block getAccessPoints]] access\
+    points of the block left"
 }
-puts "eco1: pin access of [dict size $masters_used] masters cleared, [llength [$block getAccessPoints]] access points\
-  of the block left"
 
 # ROUTING
 # Global routing sees only the nets of the edit, and the detailed router routes only them. A held wire that the
@@ -857,7 +863,7 @@ puts "eco1: pin access of [dict size $masters_used] masters cleared, [llength [$
 # join the edit, lose their wires and are counted apart. The router does not apply the corner spacing rules of M2
 # and M3 against special wiring, so with every wire back in place the router's checker is run over the new wires,
 # once with them and once without. A marker that only the new wires bring gets a small keep-out in its place, and
-# both routers run again from no wires of the edit, up to five times. The router also ignores obstructions this
+# both routers run again from no wires of the edit, up to eight router runs in all. The router also ignores obstructions this
 # small, so a keep-out is special wiring of a net of its own, which exists only while the router runs.
 source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
@@ -882,11 +888,13 @@ proc eco1_join {net reason} {
   $net clearSpecial
   $wire attach $net
   odb::dbWire_destroy $wire
-  eco1_guides_back $net $guides
+  # Global routing gives it guides of its own, so those of release 1.2 are not put back.
+  $net clearGuides
   dict unset ::held [$net getName]
   dict set ::changed [$net getName] $net
   dict set ::cleared [$net getName] $reason
   incr ::rerouted
+  puts "eco1: [$net getName] joins the edit ($reason)"
 }
 
 proc eco1_held_net {name} {
@@ -928,12 +936,60 @@ proc eco1_check {box} {
   return $markers
 }
 
-for {set attempt 1} {1} {incr attempt} {
+# The detailed router keeps its view of the design from its first run in a session. A net that joins the edit goes
+# from special to regular wiring, which the router did not follow: it stopped with DRT-0218 on the joined
+# host_rdata[12] (0d4099e), while the same database written out and routed in a fresh session passed. New keep-outs
+# were not seen either: a second run in one session repeated the first exactly, the markers that the keep-outs stood
+# on included. Each router run therefore has a session of its own. When another run is needed, the session writes
+# what the round has learnt (the joined nets and their reasons, the keep-outs and the number of the next run) to a
+# restart file and ends, and make starts the round again from release 1.2 in a new session, which reads the file,
+# deletes it and takes the joined nets into the edit before it routes.
+set restart_file $::env(RESULTS_DIR)/5_eco1_restart.tcl
+# At 5 runs the round stopped with one marker left (r19), after 15, 2, 3 and 1 of them in the runs before.
+set max_attempts 8
+
+proc eco1_restart {attempt} {
+  set file [open $::restart_file w]
+  puts $file [list set restart_joined $::cleared]
+  puts $file [list set restart_keepouts $::keepouts]
+  puts $file [list set restart_attempt [expr {$attempt + 1}]]
+  close $file
+  puts "eco1: router run $attempt ends the session; the round starts again in a new one ($::restart_file)"
+  exit 3
+}
+set first_attempt 1
+if {[file exists $restart_file]} {
+  source $restart_file
+  file delete $restart_file
+  foreach {name reason} $restart_joined {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name]} {
+      error "eco1: the restart file names $name, which is no held net of release 1.2"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    dict set changed $name $net
+    dict set cleared $name $reason
+    incr rerouted
+  }
+  set keepouts $restart_keepouts
+  set first_attempt $restart_attempt
+  puts "eco1: new session from router run $first_attempt, [dict size $cleared] held nets joined the edit,\
+    [llength $keepouts] keep-outs"
+}
+
+for {set attempt $first_attempt} {1} {incr attempt} {
+  if {$attempt > $max_attempts} {
+    error "eco1: the new wires still need changes after [expr {$attempt - 1}] router runs"
+  }
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  eco1_clear_access
   eco1_hold
   set keepout_net [eco1_keepouts]
   global_route -verbose
@@ -1009,6 +1065,7 @@ for {set attempt 1} {1} {incr attempt} {
   odb::dbNet_destroy $keepout_net
   if {$joined} {
     puts "eco1: $joined held nets join the edit after router run $attempt"
+    eco1_restart $attempt
   } elseif {[regexp {violation type:} $text]} {
     break
   } else {
@@ -1059,9 +1116,7 @@ for {set attempt 1} {1} {incr attempt} {
       lappend keepouts [list $layer [expr {$a - 1}] [expr {$b - 1}] [expr {$c + 1}] [expr {$d + 1}] $sources]
     }
   }
-  if {$attempt == 5} {
-    error "eco1: the new wires still need changes after $attempt router runs"
-  }
+  eco1_restart $attempt
 }
 dict for {name reason} $cleared {
   puts "eco1: $name rerouted ($reason)"
