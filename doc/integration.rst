@@ -425,6 +425,8 @@ open items. Release 1.1 (r14) was also signed off; release 1.2 replaces it.
 Release 1.0, the routed database of r11, was not signed off.
 
 ECO 1 (saturating feedback counts, version 2 in ``CONFIG``) changes no port,
-pin or port budget. It is not yet signed off (runs/r18_eco1_held_wiring.rst).
+pin or port budget. Its database passed its own sign-off (SIGNOFF PASS, 29
+checks, runs/r19_eco1_sessions.rst); release 1.3 is not yet declared, since
+that database has not been judged with ``--release``.
 Its views come from ``make views-eco1`` into ``build/views_eco1``, which also
 checks that the abstract gives release 1.2's pins.

@@ -1415,7 +1415,11 @@ before the database is written.
 A held net that the router names in a violation it cannot clear, one beside
 a keep-out that the router cannot keep clear, or one on a pin that finds no
 access point, joins the edit, is rerouted and counted on a line of its own.
-None is planned. A held wire that comes back changed stops the round.
+None is planned. In r19 two joined, ``host_rdata[12]`` beside a keep-out at
+a pin of ``u_regs/_1943_`` and ``u_regs/_1918_`` after a short that the
+router could not clear, so the round rerouted 48 nets, two more than the plan
+above; ``signoff/pending`` lists the miss. A held wire that comes back changed
+stops the round.
 
 The detailed router keeps its view of the design from its first run in an
 OpenROAD session. A joined net, which turns from special to regular wiring
@@ -1611,7 +1615,9 @@ script. That changes no size figure, because the new cells are not in the
 release database. On the first routed ECO database none failed: sign-off
 timed setup at +10.05 ps at SS, on the same ``axi_clk`` path as release 1.2,
 and hold at +23.2 ps at SS and +5.6 ps at FF. Gate simulation, equivalence
-and the RTL check passed on it too (runs, r18).
+and the RTL check passed on it too (runs, r18). On the database that passed
+sign-off (runs, r19) the figures are the same: setup +10.05 ps at SS, hold
++23.2 ps at SS and +5.6 ps at FF.
 
 
 References

@@ -221,6 +221,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 10
      - 87,181
      - 11,749
+   * - `r19_eco1_sessions <r19_eco1_sessions.rst>`__
+     - 6d9d658
+     - ECO 1 on a new build of release 1.2, one router run a session: 6 runs, 48 nets rerouted (46 planned, 2 held nets joined), no other wire changed; ECO database SIGNOFF PASS, 29 checks; release 1.2's checks all passed, rtl in a run of its own
+     - +10.05 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +23.2 at SS, +5.6 at FF
+     - 0
+     - 0
+     - 87,181
+     - 11,749
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

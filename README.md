@@ -23,7 +23,10 @@ not applicable), and every own check passed on the same database (runs/r15). `si
 run signoff/txbf.toml --release` on the same database, at commit e155b94, ended in SIGNOFF
 PASS with 29 checks passed, the recorded figures among them, and `make views` built and read
 back every hand-off view. `make signoff` at 6a2cf08 and at 0ae86be rebuilt it byte for byte and judged it again
-with the same verdict and figures (runs/r18). Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
+with the same verdict and figures (runs/r18). At 6d9d658, on a new machine, `make eco`
+built it again from an empty build folder with the same recorded figures; its sign-off
+passed 27 checks in one run, whose `rtl` check the kernel stopped for lack of memory,
+and `rtl` passed in a run of its own (runs/r19). Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
 | Target (specification) | Measured, r15 |
@@ -43,6 +46,24 @@ view of `fakeram_256x128` and are estimates.
 | Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 and 20 of 20 mutants caught |
 | Power (workload bench) | 60.34 mW at TT, estimate |
 
+ECO 1 (saturating feedback counts, version 2 in `CONFIG`) is **signed off** on its own
+database: `signoff run signoff/txbf_eco1.toml` on `build/eco1/eco1.odb`, built at commit
+6d9d658 by `make eco1-synth eco1-layout` on the release database above, ended in SIGNOFF
+PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not applicable),
+run r19. The layout script adds 10 cells, moves none, holds every other wire and routes
+the changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
+rerouted and no other wire changed. Against release 1.2 (r19's sign-off, estimates where a
+path touches a macro):
+
+| Figure | Release 1.2 | ECO 1 |
+| --- | --- | --- |
+| Setup at SS / TT / FF | +10.0 / +211.7 / +273.3 ps | +10.05 / +211.8 / +273.3 ps |
+| Hold at SS / TT / FF | +22.7 / +15.1 / +5.6 ps | +23.2 / +15.0 / +5.6 ps |
+| frozen (ports, pins, pin order, outline, clock tree, placement) | start | 0 changes each |
+| DRC, LVS | 0, clean | 0, clean |
+| IR drop VDD, power at TT | 0.85%, 60.34 mW | 0.85%, 60.34 mW |
+| Cells added, removed, moved; nets rerouted (plan) | | 10, 0, 0; 48 (46) |
+
 Open items:
 
 * The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
@@ -59,19 +80,11 @@ Open items:
   database): 16 cells resized, the block routed again with 0 violations, setup +16.1 to
   +33.1 ps. Its sign-off passed every check but `record`, which compares a trial with
   release 1.2's recorded figures.
-* ECO 1 (saturating feedback counts, version 2) is not yet signed off, so release 1.3 is
-  not declared (runs/r18). Its layout script now holds every wire that the edit leaves
-  alone and routes only the 46 changed nets (r17 rerouted 220). `make signoff` at 6a2cf08
-  built the ECO database (46 nets rerouted, no other wire changed, router 0 violations in
-  2 minutes) and judged both configurations: release 1.2 passed, and ECO 1 failed `drc`
-  with 10 corner-to-corner spacing markers between new and held wires, which the router
-  does not check against held wiring, and `routing`, whose rules run was stopped by the
-  kernel for lack of memory. The script now runs the router's checker and routes again
-  around keep-outs; at 0ae86be one keep-out could not be kept clear, and at 0d4099e the
-  held net beside it joined the edit (47 nets against the planned 46) and the detailed
-  router then stopped with DRT-0218 on that net, so no clean ECO database exists yet.
-  `make signoff` at 0d4099e therefore stops after judging release 1.2. `signoff/pending`
-  lists `txbf-eco1:drc` and `txbf-eco1:routing`.
+* ECO 1 rerouted 48 nets against the 46 of its size plan: two held nets beside the edit
+  (`host_rdata[12]`, `u_regs/_1918_`) joined it where the router could not keep them clear
+  of the new wires (runs/r19, own row `eco1_nets_rerouted` in `signoff/pending`).
+* Release 1.3 is not declared yet: the ECO database has not been judged with `--release`,
+  and in r19 the parts of `make signoff` ran as separate commands (below), not as one.
 * The ECO bench gained five cases for the register-logic survivors of the `txbf_regs`
   draws, and every draw of `make eco1-mutants-regs` now passes both bars; 21 survivors are
   left, argued in the specification (section ECO 1).
