@@ -177,3 +177,29 @@ estimates where a path touches a macro, and for power and IR drop:
   (519,826), cell area 11,749 um2.
 
 runs/signoff.csv gained the ``txbf-eco1`` rows.
+
+Own checks and views of the ECO database
+----------------------------------------
+
+``make eco1-checks`` with that run's SPEF: every own check passed (no
+``FAIL`` line): reset X check (1,165 sampled core cycles, 3 reset orders),
+scan shift (8 chains, 7,733 scan flops, 1,162 shift cycles with no X), clock
+trees (``core_clk`` skew 51.5 ps at SS and 41.2 ps at FF, insertion 367.3 ps
+mean at SS), SLVT 0.9% of 87,181 cells, bench figures (265.7 Mtones/s, 13
+cycles, 8.462 us), outline 1.600:1, utilization 55.3%, macro order,
+orientation and pins, pin sides (427 of 427), scan chains and ``scan_en``
+fanout depth 6.
+
+``make views`` on release 1.2, then ``make views-eco1``: PASS views (427
+signal and 2 supply pins agree in LEF, GDS, netlist, the three Liberty views
+and both SDCs), PASS views_model_check (within 1.0 ps of flat timing at SS,
+TT and FF), PASS views_lef_pins (429 pins with 499 shapes, the same in the
+ECO's abstract as in release 1.2's).
+
+Not run
+-------
+
+* ``signoff run signoff/txbf_eco1.toml --release``, so release 1.3 is not
+  declared.
+* ``make signoff`` as one command: its parts ran as the separate commands
+  above, in its order, the release part in two runs.

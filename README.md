@@ -52,8 +52,10 @@ database: `signoff run signoff/txbf_eco1.toml` on `build/eco1/eco1.odb`, built a
 PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not applicable),
 run r19. The layout script adds 10 cells, moves none, holds every other wire and routes
 the changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
-rerouted and no other wire changed. Against release 1.2 (r19's sign-off, estimates where a
-path touches a macro):
+rerouted and no other wire changed. Every own check passed on that database (`make
+eco1-checks`), and `make views-eco1` built and read back its views, whose abstract gives
+release 1.2's 429 pins. Against release 1.2 (r19's sign-off, estimates where a path touches
+a macro):
 
 | Figure | Release 1.2 | ECO 1 |
 | --- | --- | --- |
