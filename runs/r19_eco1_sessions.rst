@@ -203,3 +203,18 @@ Not run
   declared.
 * ``make signoff`` as one command: its parts ran as the separate commands
   above, in its order, the release part in two runs.
+
+Picture
+-------
+
+``make picture DB=build/eco1/eco1.odb PNG=runs/images/eco1_layout.png``
+draws the ECO database (``images/eco1_layout.png``): the same floorplan as
+release 1.2, with the ten new cells among ``u_regs``' 3,141.
+
+CI
+--
+
+``.ci/run`` on a clean clone of b5b5d21 with an empty HOME: 14 of 14 steps
+passed, ``make ci`` 1,289 s (21.5 minutes), over the 20-minute aim while
+``make views-eco1`` and a second ``make eco1-signoff-fn`` shared the
+machine; the run at stop 18, alone, took 1,036 s.

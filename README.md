@@ -52,7 +52,7 @@ database: `signoff run signoff/txbf_eco1.toml` on `build/eco1/eco1.odb`, built a
 PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not applicable),
 run r19. The layout script adds 10 cells, moves none, holds every other wire and routes
 the changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
-rerouted and no other wire changed. Every own check passed on that database (`make
+rerouted and no other wire changed (picture: runs/images/eco1_layout.png). Every own check passed on that database (`make
 eco1-checks`), and `make views-eco1` built and read back its views, whose abstract gives
 release 1.2's 429 pins. Against release 1.2 (r19's sign-off, estimates where a path touches
 a macro):
