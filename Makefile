@@ -166,9 +166,15 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) 
 VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad
+.PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad
 
+# make views builds the hand-off views of release 1.3, ECO 1's database, after those of release 1.2, whose abstract
+# gives the pins that release 1.3 must keep.
 views: eco
+	$(MAKE) --no-print-directory views-release
+	$(MAKE) --no-print-directory views-eco1
+
+views-release: eco
 	$(MAKE) --no-print-directory views-parasitics
 	$(MAKE) --no-print-directory views-files
 
@@ -178,10 +184,10 @@ views-final: final
 	$(MAKE) --no-print-directory views-files VIEWS_DATABASE=6_final VIEWS_NETLIST=$(RESULTS)/6_final.v
 
 # The views of ECO 1's database (release 1.3) in folders of their own, whose abstract must give the pins of release
-# 1.2's: make views builds those first.
+# 1.2's, which make views-release builds.
 VIEWS_ECO1 = build/views_eco1
 views-eco1: eco1-layout
-	@test -f $(VIEWS)/txbf.lef || { echo "FAIL views-eco1: no release abstract $(VIEWS)/txbf.lef, run make views"; exit 1; }
+	@test -f $(VIEWS)/txbf.lef || { echo "FAIL views-eco1: no release abstract $(VIEWS)/txbf.lef, run make views-release"; exit 1; }
 	$(MAKE) --no-print-directory views-parasitics VIEWS_CONFIG=signoff/txbf_eco1.toml VIEWS_VARS= \
 	  VIEWS_PARASITICS=build/views_eco1_parasitics
 	$(MAKE) --no-print-directory views-files VIEWS=$(VIEWS_ECO1) VIEWS_WORK=build/views_eco1_work \
@@ -259,7 +265,10 @@ signoff: eco
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
-release: signoff
+# The same two sign-off runs against the release bars, then the hand-off views of both releases
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--release
+	$(MAKE) --no-print-directory views
 
 signoff-6-final: final
 	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \

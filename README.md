@@ -102,13 +102,14 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 | --- | --- |
 | `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
 | `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; about 101 minutes at 8 threads a stage for release 1.2, and 66 more for ECO 1 and both judgements |
-| `signoff run signoff/txbf.toml --release -j 6 --out build/signoff_release` | the release database against the release bars, after `make signoff` |
-| `make views` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of the release database, each read back |
-| `make views-eco1` | the same views of ECO 1's database in `build/views_eco1`, whose abstract must give release 1.2's pins, after `make views` |
+| `make release` | `make signoff` with `--release` in place of `--record` for both configurations, then `make views` |
+| `make views` | `make views-release`, then `make views-eco1` |
+| `make views-release` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of release 1.2's database in `build/views`, each read back |
+| `make views-eco1` | the same views of ECO 1's database (release 1.3) in `build/views_eco1`, whose abstract must give release 1.2's pins |
 | `make signoff-6-final` | the same judgement of the flow's routed database before the ECO stage |
 | `make eco-trial` | the ECO round on a database where it must change cells, in folders of its own |
 
-`make release` is another name for `make signoff`. Each stage saves its database under
+Each stage saves its database under
 `build/txbf/` and reruns only when the content of its inputs changes; the thread count is
 part of each stage's command, so giving make another `NUM_CORES` rebuilds every stage.
 Smaller targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`,
