@@ -163,7 +163,7 @@ VIEWS_VARS = -D database=$(VIEWS_DATABASE)
 VIEWS_CORES = 4
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) run \
   VIEW_DIR=$(abspath $(VIEWS)) VIEW_WORK=$(abspath $(VIEWS_WORK)) VIEW_DB=$(abspath $(VIEWS_DB))
-VIEWS_LIBERTY = $(VIEWS)/txbf_ss.lib $(VIEWS)/txbf_tt.lib $(VIEWS)/txbf_ff.lib
+VIEWS_LIBERTY = $(foreach corner,ss tt ff,$(VIEWS)/txbf_$(corner).lib $(VIEWS)/txbf_$(corner)_early.lib)
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
 .PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad

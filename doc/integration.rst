@@ -34,7 +34,9 @@ leave alone.
    * - ``txbf_scan.rst``, ``txbf_scan_order.tsv``
      - the chains, their clocks, ports, lengths and shift order, written from the netlist
    * - ``txbf_ss.lib``, ``txbf_tt.lib``, ``txbf_ff.lib``
-     - timing models of the routed block, one corner each, with the macros on their typical view at every corner (see Estimates)
+     - timing models of the routed block, one corner each, with the latest clock-to-output arrival, for setup, and the macros on their typical view at every corner (see Estimates)
+   * - ``txbf_ss_early.lib``, ``txbf_tt_early.lib``, ``txbf_ff_early.lib``
+     - the same models with the earliest clock-to-output arrival, for hold
    * - ``txbf_ss.spef``, ``txbf_tt.spef``, ``txbf_ff.spef``
      - extracted parasitics of the routed block
    * - ``txbf_func.sdc``, ``txbf_shift.sdc``
@@ -59,7 +61,8 @@ Before the target passes, it reads every view back:
   must find the same worst setup and hold slack as the sign-off constraints
   on the same database.
 * The setup, hold and clock-to-output arcs of the models must lie within 2 ps
-  of flat timing at every port.
+  of flat timing at every port, the late models' clock to output against the
+  latest arrival and the early models' against the earliest.
 
 Release 1.2 is the release database of run r15, written by ``make signoff``,
 and its views were built by ``make views`` and checked as described in
@@ -333,14 +336,22 @@ of the table. That leaves out the wire from the buffer to the pin, which the
 SoC's load slows too, and the slew at the pin. ``flow/views.tcl`` therefore
 times every output flat in the same session, once for each of the seven loads
 of the tables (1.44 to 92.16 fF) set on all outputs, with the corner's SPEF,
-no derates and no input driver. ``flow/views_clock_output.py`` writes the
-latest rise and fall arrival after the clock edge at the block's clock pin, and
-the slew at the pin, into the tables. The tables thus hold the boundary wire at
+no derates and no input driver, for the latest and for the earliest arrival.
+``flow/views_clock_output.py`` writes the rise and fall arrival after the
+clock edge at the block's clock pin, and the slew at the pin, into the tables. The tables thus hold the boundary wire at
 the corner's parasitics whatever its length, and the output pins declare no
 capacitance, because a timing tool adds a pin's capacitance to the load of its
 net and would count the wire twice. The setup and hold arcs need no such step,
 since they are timed from the pin and include the wire to the first cell (at
 most 1.0 ps with the pin driven ideally).
+
+Each corner has two models. ``txbf_CORNER.lib`` holds the latest rise and
+fall arrival and ``txbf_CORNER_early.lib`` the earliest, and their setup and
+hold arcs are the same. The SoC should read the early model as the minimum
+library of its corner (``read_liberty -min`` in OpenSTA) and the other as the
+maximum, because hold at the block's outputs is otherwise read from the late
+arrival. Even without derates the two differ, since the timer carries early
+and late slews apart through the clock tree and the output register.
 
 ``flow/views_model_check.py`` reads each table at 10 fF plus the pin's own
 capacitance, as ``sta`` does, and holds setup, hold and clock to output to

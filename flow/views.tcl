@@ -43,6 +43,7 @@ foreach port {tone_data[0] tone_valid fb_data[0] chain_ready s_axi_wdata[0] scan
 }
 foreach port {tone_ready fb_ready chain_data[0] chain_valid s_axi_rdata[0] scan_out[7]} {
   report_checks -to [get_ports $port] -path_delay max -format json >> $report
+  report_checks -to [get_ports $port] -path_delay min -format json >> $report
 }
 
 unset_timing_derate
@@ -54,12 +55,15 @@ foreach port [all_inputs -no_clocks] {
 }
 foreach port [all_outputs] {
   report_checks -to $port -path_delay max -format json >> $report
+  report_checks -to $port -path_delay min -format json >> $report
 }
 
 # CLOCK TO OUTPUT AT THE LOADS OF THE TABLES
 # write_timing_model adds only the port buffer's own delay for load beyond its own, which leaves out the wire
 # from the buffer to the pin and the slew at the pin. Every output is therefore timed flat at each load of the
-# tables, without derates, and the tables are written again from those figures.
+# tables, without derates, and the tables are written again from those figures. The latest arrival goes into
+# txbf_CORNER.lib for setup at the SoC and the earliest into txbf_CORNER_early.lib for hold, because the timer
+# carries early and late arrivals apart even without derates.
 set file [open $model]
 set text [read $file]
 close $file
@@ -69,27 +73,29 @@ foreach {index values} [regexp -all -inline {index_1\("([^"]+)"\)} $text] {
 }
 set loads [lsort -real -unique $loads]
 
-set folder $::env(VIEW_WORK)/clock_output_$corner
-file delete -force $folder
-file mkdir $folder
-foreach load $loads {
-  set_load $load [all_outputs]
-  read_spef $::env(VIEW_SPEF)
-  foreach transition {rise fall} {
-    set report $folder/${transition}_$load.json
-    foreach port [all_outputs] {
-      foreach clock [all_clocks] {
-        report_checks -rise_from $clock -${transition}_to $port -path_delay max -format json >> $report
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+foreach {delay library} [list max txbf_$corner min txbf_${corner}_early] {
+  set folder $::env(VIEW_WORK)/clock_output_$library
+  file delete -force $folder
+  file mkdir $folder
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $::env(VIEW_SPEF)
+    foreach transition {rise fall} {
+      set report $folder/${transition}_$load.json
+      foreach port [all_outputs] {
+        foreach clock [all_clocks] {
+          report_checks -rise_from $clock -${transition}_to $port -path_delay $delay -format json >> $report
+        }
       }
     }
   }
+  exec $python $::env(TXBF_ROOT)/flow/views_clock_output.py --model $model --reports $folder --library $library \
+    --out $::env(VIEW_DIR)/$library.lib >@ stdout 2>@ stderr
 }
-
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python $::env(TXBF_ROOT)/flow/views_clock_output.py --model $model --reports $folder \
-  --out $::env(VIEW_DIR)/txbf_$corner.lib >@ stdout 2>@ stderr
 
 # READ BACK
 # The library that write_timing_model made is still loaded under the same name.
 suppress_message STA 1140
 read_liberty $::env(VIEW_DIR)/txbf_$corner.lib
+read_liberty $::env(VIEW_DIR)/txbf_${corner}_early.lib

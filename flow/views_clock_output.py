@@ -111,12 +111,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="Liberty of write_timing_model")
     parser.add_argument("--reports", required=True, help="folder of RISE_LOAD.json and FALL_LOAD.json")
+    parser.add_argument("--library", required=True, help="library name of the view")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     flat = flat_outputs(args.reports)
     with open(args.model) as file:
         text, arcs, outputs = rewrite(file.read(), flat)
+    text, count = re.subn(r"^library\s*\(\s*\w+\s*\)", f"library ({args.library})", text, count=1, flags=re.M)
+    if not count:
+        fail(f"{args.model} names no library")
     if not arcs:
         fail(f"{args.model} has no clock to output arc")
     with open(args.out, "w") as file:

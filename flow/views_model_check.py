@@ -18,8 +18,9 @@ def fail(message):
     sys.exit(1)
 
 
-def liberty_arcs(path):
-    """{(pin, related clock, timing type): worst figure in ps}, clock to output taken at LOAD."""
+def liberty_arcs(path, pick=max):
+    """{(pin, related clock, timing type): figure in ps}, the worst of setup and hold, and the later (pick max) or
+    earlier (pick min) of rise and fall for clock to output, taken at LOAD."""
     with open(path) as file:
         text = file.read()
     arcs = {}
@@ -46,12 +47,13 @@ def liberty_arcs(path):
             else:
                 values = [float(value) for value in re.findall(r'values\("([^"]+)"\)', body)]
             if values:
-                arcs[(pin.group(1), clock, kind)] = max(values)
+                arcs[(pin.group(1), clock, kind)] = pick(values) if kind == "rising_edge" else max(values)
     return arcs
 
 
 def flat_paths(path):
-    """{(port, max or min): (clock, figure in ps)} from report_checks -format json, defined as the model defines it."""
+    """{(port, max or min): (clock, figure in ps, input or output)} from report_checks -format json, defined as the
+    model defines it."""
     with open(path) as file:
         text = file.read()
     decoder = json.JSONDecoder()
@@ -69,7 +71,7 @@ def flat_paths(path):
             if check["type"] == "output_delay":
                 port = check["endpoint"]
                 figure = check["data_arrival_time"] * 1e12 - check["source_clock_path"][0]["arrival"] * 1e12
-                found[(port, "max")] = (check["source_clock"], figure)
+                found[(port, check["path_type"])] = (check["source_clock"], figure, "output")
                 continue
             # Bounds such as the resets' maximum delay are no register check, and the model has none of them.
             if check["type"] != "check":
@@ -79,12 +81,12 @@ def flat_paths(path):
             clock = latency(check["target_clock_path"])
             margin = check["margin"] * 1e12
             figure = data - clock + margin if check["path_type"] == "max" else clock - data + margin
-            found[(port, check["path_type"])] = (check["target_clock"], figure)
+            found[(port, check["path_type"])] = (check["target_clock"], figure, "input")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True, help="folder of txbf_CORNER.lib")
+    parser.add_argument("--views", required=True, help="folder of txbf_CORNER.lib and txbf_CORNER_early.lib")
     parser.add_argument("--work", required=True, help="folder of the flat reports")
     parser.add_argument("--database", required=True, help="the database that both came from")
     parser.add_argument("--out", required=True)
@@ -98,6 +100,7 @@ def main():
     for corner in args.corners:
         try:
             arcs = liberty_arcs(os.path.join(args.views, f"txbf_{corner}.lib"))
+            early = liberty_arcs(os.path.join(args.views, f"txbf_{corner}_early.lib"), min)
             without = flat_paths(os.path.join(args.work, f"flat_{corner}_without.json"))
             derated = flat_paths(os.path.join(args.work, f"flat_{corner}_with.json"))
         except (OSError, ValueError, KeyError, AttributeError) as error:
@@ -105,21 +108,27 @@ def main():
         if not without or not derated:
             fail(f"{corner}: no flat path was reported")
 
-        differences = {"setup": [], "hold": [], "clock to output": []}
-        for (port, side), (clock, flat) in sorted(without.items()):
-            kind = {"max": "setup_rising", "min": "hold_rising"}[side]
-            if (port, clock, kind) not in arcs:
+        differences = {"setup": [], "hold": [], "clock to output": [], "clock to output, early": []}
+        for (port, side), (clock, flat, direction) in sorted(without.items()):
+            if direction == "input":
+                kind = {"max": "setup_rising", "min": "hold_rising"}[side]
+                check = {"max": "setup", "min": "hold"}[side]
+                library = arcs
+            else:
                 kind = "rising_edge"
-            model = arcs.get((port, clock, kind))
+                check = {"max": "clock to output", "min": "clock to output, early"}[side]
+                library = {"max": arcs, "min": early}[side]
+            model = library.get((port, clock, kind))
             if model is None:
-                fail(f"{corner}: the model has no {kind} arc from {clock} at {port}")
-            check = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock to output"}[kind]
+                fail(f"{corner}: the model has no {kind} arc from {clock} at {port} for {check}")
             differences[check].append((model - flat, port))
             if (port, side) in derated:
                 rows.append((corner.upper(), port, clock, check, f"{model:.1f}", f"{flat:.1f}",
                              f"{derated[(port, side)][1]:.1f}", f"{model - flat:+.1f}"))
 
         for check, found in differences.items():
+            if not found:
+                fail(f"{corner}: no flat path was reported for {check}")
             low, low_port = min(found)
             high, high_port = max(found)
             summary.append((corner.upper(), check, str(len(found)), f"{low:+.1f} ({low_port})", f"{high:+.1f} ({high_port})"))
@@ -140,8 +149,8 @@ def main():
         print(f"FAIL views_model_check: {failure}, over the {TOLERANCE:g} ps tolerance")
     if failures:
         fail(f"the model differs from flat timing, see {args.out}")
-    print(f"PASS views_model_check: setup, hold and clock to output of the model within {worst:.1f} ps of flat timing "
-          f"at every port ({', '.join(args.corners)}), see {args.out}")
+    print(f"PASS views_model_check: setup, hold and late and early clock to output of the models within {worst:.1f} ps "
+          f"of flat timing at every port ({', '.join(args.corners)}), see {args.out}")
 
 
 def table(header, rows):

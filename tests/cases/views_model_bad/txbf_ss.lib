@@ -1,4 +1,4 @@
-/* Written by tests/cases/views_model_bad.py: one input and two outputs, chain_valid 10 ps early. */
+/* Written by tests/cases/views_model_bad.py: one input and two outputs, the late model of chain_valid 10 ps early and the early model of tone_ready 10 ps late. */
 library (txbf_ss) {
   delay_model                    : table_lookup;
   capacitive_load_unit (1,fF);
