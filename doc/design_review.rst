@@ -292,7 +292,7 @@ above, the last column names what must cover each finding.
      - ``nets_rerouted`` = 46 was stated as exact, but incremental detailed routing can reroute neighbouring nets to clear a violation, so a correct edit can measure more.
      - low
      - The planned 46 are the nets whose connections change. A first trial of the script rerouted 220 (runs, r17), so the script now holds every other wire as fixed special wiring while it routes, counts any held net that must join the edit on its own line, and stops if any other wire changed.
-     - ECO script size lines, runs r17, r18 and r19 (r19: 48 rerouted, two held nets joined; a miss against the plan, listed in ``signoff/pending``)
+     - ECO script size lines, runs r17 to r20 (r19 and r20: 48 rerouted, two held nets joined; a miss against the plan, listed in ``signoff/pending``)
    * - V6
      - The bench did not put both count steps in one cycle, did not time a read onto a count step, and after a core reset in mid-report read ``FB_COUNT`` only once, in the first cycle, where a late count from the killed report would still be unseen.
      - low

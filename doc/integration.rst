@@ -14,10 +14,12 @@ place, connect, time and test the block.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views`` from the release database
-(``build/txbf/release.odb``), after ``make signoff``. It runs sign-off's own
-extraction into ``build/views_parasitics``, a folder that later sign-off runs
-leave alone.
+``make views`` writes the views of release 1.3, ECO 1's database
+(``build/eco1/eco1.odb``), into ``build/views_eco1``, after those of release
+1.2 (``build/txbf/release.odb``) in ``build/views``, whose abstract gives the
+pins that release 1.3 must keep. Each part runs sign-off's own extraction into
+a folder of its own, which later sign-off runs leave alone. Both sets hold the
+files below.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +66,10 @@ Before the target passes, it reads every view back:
   of flat timing at every port, the late models' clock to output against the
   latest arrival and the early models' against the earliest.
 
-Release 1.2 is the release database of run r15, written by ``make signoff``,
-and its views were built by ``make views`` and checked as described in
-runs/r15_release_1_2.rst. Release 1.1 was the release database of run r14
+Release 1.3 is ECO 1's database of run r20, whose views were built and
+checked as described in runs/r20_release_1_3.rst. Release 1.2 is the release
+database of run r15, written by ``make signoff``, and its views were built
+and checked as described in runs/r15_release_1_2.rst. Release 1.1 was the release database of run r14
 (runs/r14_leaf_balance.rst). Release 1.0, the routed database of run r11
 (``6_final``), was handed over before the ECO round had produced a release
 database; its views were checked as described in runs/r11_release.rst, and
@@ -426,18 +429,17 @@ The model and its vectors are described in the reference model document
 Status
 ======
 
-Release 1.2 is signed off. It is the release database of run r15, which
-``make signoff`` built from an empty build folder at commit 51e44ce and judged
-as a whole: SIGNOFF PASS with 28 checks passed, and the project's own checks
-passed on the same database. Skew of ``core_clk`` is 51.4 ps at SS over its
-flip-flops and macro clock pins, within the 60 ps aim of the specification.
-The README's status section gives the figures against each target and the
-open items. Release 1.1 (r14) was also signed off; release 1.2 replaces it.
-Release 1.0, the routed database of r11, was not signed off.
-
-ECO 1 (saturating feedback counts, version 2 in ``CONFIG``) changes no port,
-pin or port budget. Its database passed its own sign-off (SIGNOFF PASS, 29
-checks, runs/r19_eco1_sessions.rst); release 1.3 is not yet declared, since
-that database has not been judged with ``--release``.
-Its views come from ``make views-eco1`` into ``build/views_eco1``, which also
-checks that the abstract gives release 1.2's pins.
+Release 1.3 is signed off. It is ECO 1 (saturating feedback counts, version 2
+in ``CONFIG``) on release 1.2, which changes no port, pin or port budget. In
+run r20, ``make signoff`` with ``--release`` built both databases from an
+empty build folder at commit 2c793c3 and judged each against the release
+bars: SIGNOFF PASS with 29 checks for release 1.2 and 30 for ECO 1's database,
+``frozen`` against release 1.2 among them, and the project's own checks passed
+on both (runs/r20_release_1_3.rst). Skew of ``core_clk`` is 51.5 ps at SS over
+its flip-flops and macro clock pins, within the 60 ps aim of the
+specification. The README's status section gives the figures against each
+target and the open items. Releases 1.1 (r14) and 1.2 (r15) were also signed
+off, and release 1.3 replaces them. Release 1.0, the routed database of r11,
+was not signed off. The views of release 1.3 come from ``make views`` into
+``build/views_eco1``, which also checks that the abstract gives release 1.2's
+pins. Views handed over before commit 94946f9 have no early models.

@@ -1418,7 +1418,7 @@ access point, joins the edit, is rerouted and counted on a line of its own.
 None is planned. In r19 two joined, ``host_rdata[12]`` beside a keep-out at
 a pin of ``u_regs/_1943_`` and ``u_regs/_1918_`` after a short that the
 router could not clear, so the round rerouted 48 nets, two more than the plan
-above; ``signoff/pending`` lists the miss. A held wire that comes back changed
+above, and r20 repeated it exactly; ``signoff/pending`` lists the miss. A held wire that comes back changed
 stops the round.
 
 The detailed router keeps its view of the design from its first run in an
@@ -1617,7 +1617,8 @@ timed setup at +10.05 ps at SS, on the same ``axi_clk`` path as release 1.2,
 and hold at +23.2 ps at SS and +5.6 ps at FF. Gate simulation, equivalence
 and the RTL check passed on it too (runs, r18). On the database that passed
 sign-off (runs, r19) the figures are the same: setup +10.05 ps at SS, hold
-+23.2 ps at SS and +5.6 ps at FF.
++23.2 ps at SS and +5.6 ps at FF. r20 rebuilt that database byte for byte and
+judged it against the release bars with the same figures (release 1.3).
 
 
 References

@@ -232,6 +232,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,181
      - 11,749
+   * - `r20_release_1_3 <r20_release_1_3.rst>`__
+     - 2c793c3
+     - make signoff with --release from an empty build folder, one command: release 1.2 SIGNOFF PASS, 29 checks; ECO 1's database SIGNOFF PASS, 30 checks, both byte-equal to r19's; own checks pass on both; release 1.3 declared
+     - +10.05 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +23.2 at SS, +5.6 at FF
+     - 0
+     - 0
+     - 87,181
+     - 11,749
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

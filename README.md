@@ -16,17 +16,17 @@ Die 264.384 x 165.24 um.
 
 ## Status
 
-Release 1.2 is declared and **signed off**. It is the release database of run r15, which
-`make signoff` built from an empty build folder at commit 51e44ce and judged as a whole:
-SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
-not applicable), and every own check passed on the same database (runs/r15). `signoff
-run signoff/txbf.toml --release` on the same database, at commit e155b94, ended in SIGNOFF
-PASS with 29 checks passed, the recorded figures among them, and `make views` built and read
-back every hand-off view. `make signoff` at 6a2cf08 and at 0ae86be rebuilt it byte for byte and judged it again
-with the same verdict and figures (runs/r18). At 6d9d658, on a new machine, `make eco`
-built it again from an empty build folder with the same recorded figures; its sign-off
-passed 27 checks in one run, whose `rtl` check the kernel stopped for lack of memory,
-and `rtl` passed in a run of its own (runs/r19). Figures below are r15's. Paths that touch a macro, power and IR drop rest on the typical-only
+Release 1.3 is declared and **signed off**. It is ECO 1 (saturating feedback counts,
+version 2 in `CONFIG`) on release 1.2, the database `build/eco1/eco1.odb` of run r20:
+`make signoff SIGNOFF_RECORD=--release`, the sign-off half of `make release`, built both
+from an empty build folder at commit 2c793c3 as one command and judged each against the
+release bars. Release 1.2 (`signoff/txbf.toml --release`) gave SIGNOFF PASS with 29
+checks passed, and ECO 1's database (`signoff/txbf_eco1.toml --release`, with `frozen`
+against release 1.2) gave SIGNOFF PASS with 30 checks passed, the recorded figures
+among them in both. Every own check passed on both databases, and `make views-release`
+and `make views-eco1` built and read back the hand-off views of both (runs/r20). Both
+databases equal r19's byte for byte. Figures below are r15's, which r20 repeated in every
+recorded digit. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
 | Target (specification) | Measured, r15 |
@@ -46,16 +46,11 @@ view of `fakeram_256x128` and are estimates.
 | Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 and 20 of 20 mutants caught |
 | Power (workload bench) | 60.34 mW at TT, estimate |
 
-ECO 1 (saturating feedback counts, version 2 in `CONFIG`) is **signed off** on its own
-database: `signoff run signoff/txbf_eco1.toml` on `build/eco1/eco1.odb`, built at commit
-6d9d658 by `make eco1-synth eco1-layout` on the release database above, ended in SIGNOFF
-PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not applicable),
-run r19. The layout script adds 10 cells, moves none, holds every other wire and routes
-the changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
-rerouted and no other wire changed (picture: runs/images/eco1_layout.png). Every own check passed on that database (`make
-eco1-checks`), and `make views-eco1` built and read back its views, whose abstract gives
-release 1.2's 429 pins. Against release 1.2 (r19's sign-off, estimates where a path touches
-a macro):
+ECO 1's layout script adds 10 cells, moves none, holds every other wire and routes the
+changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
+rerouted and no other wire changed (picture: runs/images/eco1_layout.png). Its views
+give release 1.2's 429 pins. Against release 1.2 (r20's sign-off, estimates where a path
+touches a macro):
 
 | Figure | Release 1.2 | ECO 1 |
 | --- | --- | --- |
@@ -74,8 +69,10 @@ Open items:
 * Hold repair after global routing added 154 buffers, 16 more than in r14; with the
   4,436 of the tree step (r14 4,437) the release database holds 4,590 (r14 4,575),
   counted at every level of the hierarchy (runs/r15).
-* The Liberty models carry only the latest clock-to-output arrival, so hold at the
-  block's outputs is read from the late figure.
+* The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold. The
+  models handed over before commit 94946f9 held only the latest clock-to-output arrival,
+  which at FF lies 5.7 to 14.6 ps after the earliest on ECO 1's database (same transition,
+  10 fF), so hold at the SoC read from them was that much optimistic.
 * Three mutants survive and three are set aside; the specification (section Mutants)
   argues each, and no better test has been written for them.
 * The ECO round's path that changes cells ran once (r16, `make eco-trial` on r14's routed
@@ -84,9 +81,10 @@ Open items:
   release 1.2's recorded figures.
 * ECO 1 rerouted 48 nets against the 46 of its size plan: two held nets beside the edit
   (`host_rdata[12]`, `u_regs/_1918_`) joined it where the router could not keep them clear
-  of the new wires (runs/r19, own row `eco1_nets_rerouted` in `signoff/pending`).
-* Release 1.3 is not declared yet: the ECO database has not been judged with `--release`,
-  and in r19 the parts of `make signoff` ran as separate commands (below), not as one.
+  of the new wires. Three approaches missed the plan (runs/r17 to r19), and r20 repeated
+  48 (own row `eco1_nets_rerouted` in `signoff/pending`).
+* `rtl` on ECO 1's database proves 24,750 of 24,752 compare points; two bits of the CSD
+  phase (`u_csd.phase[0][10]`, `u_csd.phase[2][10]`) rest on 20,000 random cycles.
 * The ECO bench gained five cases for the register-logic survivors of the `txbf_regs`
   draws, and every draw of `make eco1-mutants-regs` now passes both bars; 21 survivors are
   left, argued in the specification (section ECO 1).
