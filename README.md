@@ -99,9 +99,9 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
-| `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; about 101 minutes at 8 threads a stage for release 1.2, and 66 more for ECO 1 and both judgements |
+| `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; 3 h 51 min in r20 (release 1.2 to its GDS 95 minutes at 8 threads a stage, its sign-off and checks 33, ECO 1's round 61 at 4 threads, its sign-off and checks 43), peak 31 GB |
 | `make release` | `make signoff` with `--release` in place of `--record` for both configurations, then `make views` |
-| `make views` | `make views-release`, then `make views-eco1` |
+| `make views` | `make views-release`, then `make views-eco1`, about 35 minutes each at 4 threads |
 | `make views-release` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of release 1.2's database in `build/views`, each read back |
 | `make views-eco1` | the same views of ECO 1's database (release 1.3) in `build/views_eco1`, whose abstract must give release 1.2's pins |
 | `make signoff-6-final` | the same judgement of the flow's routed database before the ECO stage |
