@@ -158,4 +158,11 @@ Not run
 
 * ``make views`` as one command: its two parts ran as above, the first
   beside the ECO round.
-* CI on the landed commit was not run on this machine before the stop.
+
+CI
+--
+
+``.ci/run`` on a clean clone of e705d78 with an empty HOME, alone on the
+machine: 14 of 14 steps passed, ``make ci`` 909 s (15.2 minutes), the
+function checks of ECO 1's configuration among them (909 s, the longest
+lane). Commits after e705d78 change only the README and this record.
