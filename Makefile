@@ -1,7 +1,45 @@
 FLOW_HOME ?= /opt/orfs/flow
-DESIGN_JSON ?= design.json
-BUILD ?= build/txbf
 NUM_CORES = 8
+
+# SPEED GRADE
+# GRADE sets the clock periods in ps, the design file, the build folder and the sign-off configuration, which every
+# stage and check below takes from here. Release 1.3 is the default. GRADE=1125mhz is the 1.125 GHz grade of release
+# 1.3's function, built from ECO 1's patched copy of the RTL in a build folder of its own, with release 1.2's pins.
+GRADE ?= release
+ifeq ($(GRADE),release)
+CORE_PERIOD = 941
+AXI_PERIOD = 1882
+DESIGN_JSON = design.json
+BUILD = build/txbf
+SIGNOFF_CONFIG = signoff/txbf.toml
+SIGNOFF_NAME = txbf
+LIMITS = signoff/txbf.limits.toml
+GRADE_SUFFIX =
+GRADE_SOURCES =
+PIN_TABLE =
+GRADE_FLOW =
+else ifeq ($(GRADE),1125mhz)
+CORE_PERIOD = 888.9
+AXI_PERIOD = 1777.8
+DESIGN_JSON = grade/1125mhz/design.json
+BUILD = build/txbf_1125mhz
+SIGNOFF_CONFIG = signoff/txbf_1125mhz.toml
+SIGNOFF_NAME = txbf-1125mhz
+LIMITS = signoff/txbf_1125mhz.limits.toml
+GRADE_SUFFIX = _1125mhz
+GRADE_SOURCES = grade-sources
+# Every pin is placed from release 1.2's table at the floorplan, fixed, before the first global placement.
+PIN_TABLE = constraints/pins_release_1_2.tsv
+GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl
+else
+$(error GRADE is release or 1125mhz, not $(GRADE))
+endif
+SDC_FUNC = constraints/txbf_func.sdc
+SDC_SHIFT = constraints/txbf_shift.sdc
+export TXBF_CORE_PERIOD = $(CORE_PERIOD)
+export TXBF_AXI_PERIOD = $(AXI_PERIOD)
+export TXBF_SDC_FUNC = $(CURDIR)/$(SDC_FUNC)
+export TXBF_SDC_SHIFT = $(CURDIR)/$(SDC_SHIFT)
 # Runs of the CI function lane share the machine with the flow lane.
 CHECK_CORES = 4
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -27,12 +65,13 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   TXBF_ROOT=$(CURDIR) \
   TXBF_RTL="$(abspath $(RTL))" \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)"
+  TXBF_CORE_PERIOD=$(CORE_PERIOD) TXBF_AXI_PERIOD=$(AXI_PERIOD) \
+  $(GRADE_FLOW) DONT_USE_CELLS="$(DONT_USE)"
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/scan_chains.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enable.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock_network.tcl flow/scan_chains.tcl flow/clock.tcl
-SDC = constraints/txbf_func.sdc constraints/txbf_shift.sdc
+SDC = $(SDC_FUNC) $(SDC_SHIFT)
 
 
 .PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
@@ -48,7 +87,7 @@ $(BUILD)/synth_settings.mk: FORCE
 	@mkdir -p $(BUILD)
 	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@
 
-$(STAMPS)/yosys.sha: $(BUILD)/synth_settings.mk FORCE
+$(STAMPS)/yosys.sha: $(GRADE_SOURCES) $(BUILD)/synth_settings.mk FORCE
 	@test -n "$(RTL)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(STAGE) $@ $(BUILD)/synth.v $(RTL) $(BUILD)/synth_settings.mk flow/synth_keep.tcl -- bash -c '\
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys && \
@@ -57,8 +96,12 @@ $(STAMPS)/yosys.sha: $(BUILD)/synth_settings.mk FORCE
 
 $(STAMPS)/synth.sha: $(STAMPS)/yosys.sha FORCE
 	$(STAGE) $@ $(RESULTS)/1_synth.odb $< $(SDC) -- bash -c '\
-	  cp constraints/txbf_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth'
+
+# The grade's RTL is ECO 1's patched copy, made in the grade's build folder.
+grade-sources:
+	$(MAKE) --no-print-directory eco1-sources ECO1_COPY=$(BUILD)
 
 outline: synth
 	TXBF_ROOT=$(CURDIR) TXBF_DB=$(RESULTS)/1_synth.odb openroad -exit -no_splash -threads $(NUM_CORES) flow/outline.tcl
@@ -103,7 +146,7 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 # One repair round on the routed database with sign-off's own extracted parasitics, as flow variant eco, which
 # then runs the flow's finish and GDS steps again. Sign-off judges its result.
 ECO_RESULTS = $(BUILD)/results/asap7/txbf/eco
-ECO_PARASITICS = build/signoff_parasitics
+ECO_PARASITICS = build/signoff_parasitics$(GRADE_SUFFIX)
 # Its timer read the same worst setup slack as sign-off on r09's routed block (-18.2 ps), so the margins cover only
 # the nets that the round reroutes.
 ECO_SETUP_MARGIN = 5
@@ -113,7 +156,7 @@ eco: $(STAMPS)/eco.sha
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	$(STAGE) $@ $(BUILD)/release.gds $< flow/eco.tcl flow/clock_network.tcl $(SDC) -- bash -c '\
-	  signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_PARASITICS); \
+	  signoff run $(SIGNOFF_CONFIG) -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_PARASITICS); \
 	  test -f $(ECO_PARASITICS)/parasitics/SS.spef -a -f $(ECO_PARASITICS)/parasitics/FF.spef && \
 	  mkdir -p $(ECO_RESULTS) && \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
@@ -129,11 +172,11 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 # of its own. It runs on the flow's routed database in $(BUILD) and touches neither the release nor its stamps.
 ECO_TRIAL_SETUP_MARGIN = 30
 ECO_TRIAL_RESULTS = $(BUILD)/results/asap7/txbf/eco_trial
-ECO_TRIAL_PARASITICS = build/signoff_parasitics_trial
+ECO_TRIAL_PARASITICS = build/signoff_parasitics$(GRADE_SUFFIX)_trial
 
 eco-trial:
 	@test -f $(RESULTS)/6_final.odb || { echo "FAIL eco-trial: no $(RESULTS)/6_final.odb, run make final"; exit 1; }
-	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_TRIAL_PARASITICS)
+	signoff run $(SIGNOFF_CONFIG) -D database=6_final -j $(NUM_CORES) --only parasitics --out $(ECO_TRIAL_PARASITICS)
 	test -f $(ECO_TRIAL_PARASITICS)/parasitics/SS.spef -a -f $(ECO_TRIAL_PARASITICS)/parasitics/FF.spef
 	rm -rf $(ECO_TRIAL_RESULTS) && mkdir -p $(ECO_TRIAL_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/
@@ -144,21 +187,21 @@ eco-trial:
 	$(ORFS) FLOW_VARIANT=eco_trial do-finish do-gds
 	cp $(ECO_TRIAL_RESULTS)/6_final.odb $(BUILD)/eco_trial.odb
 	cp $(ECO_TRIAL_RESULTS)/6_final.gds $(BUILD)/eco_trial.gds
-	signoff run signoff/txbf.toml -D database=eco_trial -j $(NUM_CORES) --out build/signoff_eco_trial
+	signoff run $(SIGNOFF_CONFIG) -D database=eco_trial -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX)_eco_trial
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist with its scan chains, SPEF, constraints with resolved port budgets, and Liberty at SS, TT
 # and FF, each read back before the target passes. Sign-off extracts the parasitics into a folder of their own,
 # which a later sign-off run does not empty. The inputs can be set on the command line to build the views of
 # another routed database.
-VIEWS = build/views
-VIEWS_WORK = build/views_work
+VIEWS = build/views$(GRADE_SUFFIX)
+VIEWS_WORK = build/views$(GRADE_SUFFIX)_work
 VIEWS_DATABASE = release
 VIEWS_DB = $(BUILD)/$(VIEWS_DATABASE).odb
 VIEWS_GDS = $(BUILD)/$(VIEWS_DATABASE).gds
 VIEWS_NETLIST = $(ECO_RESULTS)/6_final.v
-VIEWS_PARASITICS = build/views_parasitics
-VIEWS_CONFIG = signoff/txbf.toml
+VIEWS_PARASITICS = build/views$(GRADE_SUFFIX)_parasitics
+VIEWS_CONFIG = $(SIGNOFF_CONFIG)
 VIEWS_VARS = -D database=$(VIEWS_DATABASE)
 VIEWS_CORES = 4
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) run \
@@ -253,16 +296,32 @@ views-bad:
 # routed database before the ECO stage. Each runs the own checks on the database that sign-off judged, with that
 # run's SPEF. Each whole run adds its figures to runs/signoff.csv.
 SIGNOFF_RECORD = --record
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
 signoff: eco
-	signoff run signoff/txbf.toml -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports BENCH_LOGS=build/signoff/txbf \
-	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
-	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb \
-	  DB=$(BUILD)/release.odb SPEF=build/signoff/txbf/parasitics/SS.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-synth eco1-layout || exit 1; \
 	signoff run signoff/txbf_eco1.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# The own checks of the ECO stage's database, with the SPEF of its sign-off run
+signoff-checks:
+	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports BENCH_LOGS=$(SIGNOFF_OUT) \
+	  CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
+	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb \
+	  DB=$(BUILD)/release.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=build/ports$(GRADE_SUFFIX).tsv
+
+# The 1.125 GHz grade. Release 1.2's database is built first, because the grade's frozen pins and outline are
+# judged against it. Then the grade is built through its own ECO stage, signed off and given the own checks.
+signoff-1125mhz:
+	$(MAKE) --no-print-directory GRADE=release eco
+	$(MAKE) --no-print-directory GRADE=1125mhz signoff-grade
+
+signoff-grade: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
 # The same two sign-off runs against the release bars, then the hand-off views of both releases
@@ -271,15 +330,19 @@ release:
 	$(MAKE) --no-print-directory views
 
 signoff-6-final: final
-	signoff run signoff/txbf.toml -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=build/signoff/txbf \
-	  CLOCK_TREE_PARASITICS=build/signoff/txbf/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
+	signoff run $(SIGNOFF_CONFIG) -D database=6_final -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
+	$(MAKE) --no-print-directory -k checks check-final-floorplan BENCH_LOGS=$(SIGNOFF_OUT) \
+	  CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/parasitics CLOCK_TREE_DB=$(BUILD)/6_final.odb \
 	  VT_DESIGN=$(BUILD)/6_final.odb SCAN_DESIGN=$(RESULTS)/6_final.v FINAL_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
 # CHECKS
 signoff-fn:
-	signoff run signoff/txbf.toml -j $(CHECK_CORES) --only lock,design,bench,mutants,coverage --out build/ci/signoff_fn
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --only lock,design,bench,mutants,coverage --out build/ci/signoff_fn
+
+# The grade's bench at its own period. Mutants and coverage do not depend on the period and stay in ECO 1's lane.
+signoff-bench: $(GRADE_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --only lock,design,bench --out build/ci/signoff_bench$(GRADE_SUFFIX)
 
 bench-every-l:
 	@if [ -x tests/run_every_l.sh ]; then tests/run_every_l.sh; \
@@ -295,17 +358,19 @@ check-placed-%:
 
 signoff-early:
 	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
-	signoff run signoff/txbf.toml -j $(CHECK_CORES) --early $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --early $(BUILD)/placed.odb --out build/ci/signoff_early$(GRADE_SUFFIX)
 
 check-floorplan:
 	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
-	TXBF_DB=$(BUILD)/placed.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
+	TXBF_DB=$(BUILD)/placed.odb $(if $(PIN_TABLE),TXBF_PIN_TABLE=$(PIN_TABLE)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 # The same targets on the final database, whose cells include the tree, repair buffers and antenna diodes
 FINAL_DB ?= $(BUILD)/release.odb
 check-final-floorplan:
 	@test -f $(FINAL_DB) || { echo "FAIL: no final database $(FINAL_DB), run make final or make eco"; exit 1; }
-	TXBF_DB=$(FINAL_DB) TXBF_FINAL=1 FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
+	TXBF_DB=$(FINAL_DB) TXBF_FINAL=1 $(if $(PIN_TABLE),TXBF_PIN_TABLE=$(PIN_TABLE)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 check-floorplan-bad:
 	flow/expect_fail.sh tests/cases/floorplan_bad.expect -- \
@@ -316,12 +381,12 @@ check-floorplan-bad:
 # The function lanes and the flow lane run side by side, and the checks of the placed database run together.
 CI_STEP = flow/ci_step.sh
 
-# Every CI_STEP line below counts, the five placed-database checks of ci-placed included.
-CI_STEP_COUNT = 14
+# Every CI_STEP line below counts, the placed-database checks of ci-placed and ci-grade-placed included.
+CI_STEP_COUNT = 23
 
 ci:
 	@rm -rf build/ci/steps
-	@$(MAKE) --no-print-directory -j 4 ci-function ci-bench ci-flow ci-eco1
+	@$(MAKE) --no-print-directory -j 6 ci-function ci-bench ci-flow ci-eco1 ci-grade-function ci-grade-flow
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-summary:
@@ -353,6 +418,22 @@ ci-placed: ci-check-placed-func ci-check-placed-shift ci-signoff-early ci-check-
 
 ci-%:
 	@$(CI_STEP) $* --after place $(MAKE) --no-print-directory $*
+
+# The 1.125 GHz grade's bench, and its flow through global placement with release 1.2's pins
+ci-grade-function:
+	@$(CI_STEP) grade-signoff-bench $(MAKE) --no-print-directory GRADE=1125mhz signoff-bench
+
+ci-grade-flow:
+	@$(CI_STEP) grade-synth $(MAKE) --no-print-directory GRADE=1125mhz synth
+	@$(CI_STEP) grade-floorplan --after grade-synth $(MAKE) --no-print-directory GRADE=1125mhz floorplan
+	@$(CI_STEP) grade-place --after grade-floorplan $(MAKE) --no-print-directory GRADE=1125mhz place
+	@$(MAKE) --no-print-directory -j 4 ci-grade-placed
+
+ci-grade-placed: ci-grade-check-placed-func ci-grade-check-placed-shift ci-grade-signoff-early ci-grade-check-floorplan \
+  ci-grade-check-floorplan-pins-bad
+
+ci-grade-%:
+	@$(CI_STEP) grade-$* --after grade-place $(MAKE) --no-print-directory GRADE=1125mhz $*
 
 include checks/checks.mk
 include eco/eco1.mk

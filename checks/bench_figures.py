@@ -12,7 +12,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNS = {"workload": ["tone_rate_mtps", "latency_cycles"], "report_load": ["report_load_us"]}
-SOURCES = ["design.json", "rtl", "sim", "tb", "tests", "model"]
+SOURCES = ["rtl", "sim", "tb", "tests", "model", "eco"]
 COLUMNS = ["date", "commit", "L", "tone_rate_mtps", "latency_cycles", "report_load_us"]
 
 
@@ -21,12 +21,10 @@ def fail(message):
     sys.exit(1)
 
 
-def build_and_run(out):
+def build_and_run(design, out):
     """Builds the bench with Verilator and runs the two runs that measure the figures."""
     if shutil.which("verilator") is None:
         fail("verilator is not installed")
-    with open("design.json") as file:
-        design = json.load(file)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     sources = design["files"] + ["checks/icg_model.sv"] + bench["files"]
@@ -41,7 +39,7 @@ def build_and_run(out):
     logs = {}
     for run in RUNS:
         if f"+test={run}" not in bench["plusargs"]:
-            fail(f"design.json has no +test={run} run")
+            fail(f"the design file has no +test={run} run")
         path = os.path.join(out, f"run.test={run}.log")
         try:
             result = subprocess.run([os.path.join(out, "obj", f"V{bench['top']}"), f"+test={run}",
@@ -69,18 +67,25 @@ def read_run(path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design file with the bench runs and the period")
+    parser.add_argument("--limits", default="signoff/txbf.limits.toml", help="limits file with the bench goals")
     parser.add_argument("--from", dest="source", help="a signoff output folder whose bench logs are read")
     parser.add_argument("--out", default="build/checks/bench_figures")
     parser.add_argument("--csv", default="runs/bench_figures.csv")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
+    for path in (args.design, args.limits):
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    with open(args.design) as file:
+        design = json.load(file)
 
     # LOGS
     if args.source:
         logs = {run: os.path.join(args.source, "bench", f"run.test={run}.log") for run in RUNS}
     else:
-        logs = build_and_run(args.out)
+        logs = build_and_run(design, args.out)
 
     # FIGURES
     figures = {}
@@ -100,8 +105,10 @@ def main():
     lane_count = lanes.pop()
 
     # GOALS
-    with open("signoff/txbf.limits.toml", "rb") as file:
+    with open(args.limits, "rb") as file:
         goals = tomllib.load(file).get("goal", [])
+    if not goals:
+        fail(f"{args.limits} has no goals")
     problems = []
     judged = set()
     for goal in goals:
@@ -120,7 +127,8 @@ def main():
     # RECORD
     # Uncommitted or untracked sources mark the commit dirty, because the figures come from the working tree.
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    changes = subprocess.run(["git", "status", "--porcelain", "--", *SOURCES], capture_output=True, text=True)
+    changes = subprocess.run(["git", "status", "--porcelain", "--", args.design, *SOURCES],
+                             capture_output=True, text=True)
     if commit.returncode != 0 or changes.returncode != 0:
         fail("the commit cannot be read from git")
     commit_name = commit.stdout.strip() + ("-dirty" if changes.stdout.strip() else "")

@@ -1,4 +1,4 @@
-CHECKS_OUT = build/checks
+CHECKS_OUT = build/checks$(GRADE_SUFFIX)
 EXPECT_FAIL = flow/expect_fail.sh
 
 # Latest layout that has a clock tree, and latest netlist with scan chains.
@@ -6,9 +6,12 @@ CLOCK_TREE_DB ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.
 SCAN_DESIGN ?= $(firstword $(wildcard $(BUILD)/results/asap7/txbf/eco/6_final.v $(RESULTS)/6_final.v $(BUILD)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb))
 VT_DESIGN ?= $(firstword $(wildcard $(BUILD)/release.odb $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(BUILD)/placed.odb $(RESULTS)/1_synth.odb))
 BENCH_LOGS ?=
-BENCH_CSV ?= runs/bench_figures.csv
+BENCH_CSV ?= runs/bench_figures$(GRADE_SUFFIX).csv
+# The design file whose bench runs and period, and the limits whose goals, the figures are judged by
+BENCH_DESIGN ?= $(DESIGN_JSON)
+BENCH_LIMITS ?= $(LIMITS)
 # The design description whose RTL the four-state reset check simulates
-XRESET_DESIGN ?= design.json
+XRESET_DESIGN ?= $(DESIGN_JSON)
 # The routed database is read with its extracted parasitics, earlier ones with placement estimates. With
 # CLOCK_TREE_PARASITICS set to a sign-off run's parasitics folder, each corner reads its own SPEF (SS.spef, FF.spef).
 CLOCK_TREE_PARASITICS ?=
@@ -72,11 +75,17 @@ check-vt-share-bad:
 	  python3 checks/vt_share.py tests/cases/vt_share_slvt_heavy.v --out $(CHECKS_OUT)/vt_share_bad
 
 # BENCH FIGURES
+# The second bad input is release 1.3's figures at 941 ps, judged against the 1.125 GHz grade's goals.
 # With BENCH_LOGS set to a signoff output folder, its logs are read instead of running the bench.
 check-bench-figures:
-	python3 checks/bench_figures.py --out $(CHECKS_OUT)/bench_figures --csv $(BENCH_CSV) $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
+	python3 checks/bench_figures.py --design $(BENCH_DESIGN) --limits $(BENCH_LIMITS) --out $(CHECKS_OUT)/bench_figures \
+	  --csv $(BENCH_CSV) $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
 
 check-bench-figures-bad:
 	$(EXPECT_FAIL) tests/cases/bench_figures_short.expect -- \
 	  python3 checks/bench_figures.py --from tests/cases/bench_figures_short \
 	    --out $(CHECKS_OUT)/bench_figures_bad --csv $(CHECKS_OUT)/bench_figures_bad.csv
+	$(EXPECT_FAIL) tests/cases/bench_figures_release_period.expect -- \
+	  python3 checks/bench_figures.py --from tests/cases/bench_figures_release_period \
+	    --design grade/1125mhz/design.json --limits signoff/txbf_1125mhz.limits.toml \
+	    --out $(CHECKS_OUT)/bench_figures_bad_period --csv $(CHECKS_OUT)/bench_figures_bad_period.csv

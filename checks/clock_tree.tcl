@@ -38,7 +38,7 @@ if {[file extension $::env(CHECK_DB)] eq ".v"} {
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/txbf_func.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(TXBF_SDC_FUNC)}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

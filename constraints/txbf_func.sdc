@@ -1,6 +1,7 @@
 # CLOCKS
-set core_period 941
-set axi_period 1882
+# Periods are in ps. A speed grade sets TXBF_CORE_PERIOD and TXBF_AXI_PERIOD, and release 1.3's are the defaults.
+set core_period [expr {[info exists ::env(TXBF_CORE_PERIOD)] ? $::env(TXBF_CORE_PERIOD) : 941}]
+set axi_period [expr {[info exists ::env(TXBF_AXI_PERIOD)] ? $::env(TXBF_AXI_PERIOD) : 1882}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 # axi_clk is core_clk's source divided by two, with rising edges on every other core_clk rising edge. Both start at 0, so paths between them get one core_clk cycle.

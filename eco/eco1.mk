@@ -16,13 +16,16 @@ ECO1_SEEDS = 1 2 3 4 5 6 7
 
 # PATCHED COPY
 # A patch that no longer applies exactly stops the target, because fuzz is not allowed.
+# ECO1_COPY names another folder for a copy of its own, as the 1.125 GHz grade's build takes.
+ECO1_COPY = $(ECO1)
+
 eco1-sources:
 	@test -n "$(ECO1_RTL)" || { echo "FAIL eco1: no RTL files in $(ECO1_JSON)"; exit 1; }
-	rm -rf $(ECO1)/rtl $(ECO1)/tb
-	mkdir -p $(ECO1)
-	cp -r rtl tb $(ECO1)/
+	rm -rf $(ECO1_COPY)/rtl $(ECO1_COPY)/tb
+	mkdir -p $(ECO1_COPY)
+	cp -r rtl tb $(ECO1_COPY)/
 	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1) < $$patch || exit 1; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_COPY) < $$patch || exit 1; \
 	done
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -109,7 +112,7 @@ ECO1_CHECKS = build/checks_eco1
 eco1-checks:
 	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports \
 	  CHECKS_OUT=$(ECO1_CHECKS) CHECK_LOG_DIR=$(ECO1_CHECKS)/logs XRESET_DESIGN=$(ECO1_JSON) \
-	  BENCH_LOGS=$(ECO1_SIGNOFF) BENCH_CSV=$(ECO1_CHECKS)/bench_figures.csv \
+	  BENCH_LOGS=$(ECO1_SIGNOFF) BENCH_CSV=$(ECO1_CHECKS)/bench_figures.csv BENCH_DESIGN=$(ECO1_JSON) \
 	  CLOCK_TREE_PARASITICS=$(ECO1_SIGNOFF)/parasitics CLOCK_TREE_DB=$(ECO1)/eco1.odb \
 	  VT_DESIGN=$(ECO1)/eco1.odb SCAN_DESIGN=$(ECO1)/eco1.v FINAL_DB=$(ECO1)/eco1.odb \
 	  DB=$(ECO1)/eco1.odb SPEF=$(ECO1_SIGNOFF)/parasitics/SS.spef OUT=$(ECO1_CHECKS)/ports.tsv

@@ -72,7 +72,7 @@ if {![llength $trees]} {
 if {[info exists ::env(TXBF_SPEF)] && $::env(TXBF_SPEF) ne ""} {
   unset -nocomplain ::env(TXBF_SCAN_FREE)
   set ::clock_tree_built 1
-  read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+  read_sdc $::env(TXBF_SDC_FUNC)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   read_spef -corner slow $::env(TXBF_SPEF)

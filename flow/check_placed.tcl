@@ -10,7 +10,7 @@ set mode $::env(TXBF_MODE)
 # The flow times scan enable as a free input. These checks take the sign-off view, with scan enable held.
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 sta::redirect_string_begin
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_$mode.sdc
+read_sdc $::env(TXBF_SDC_[string toupper $mode])
 set messages [sta::redirect_string_end]
 puts $messages
 set unmatched [regexp -all -inline -line {^.*(?:not found|ERROR).*$} $messages]

@@ -72,7 +72,7 @@ puts "clock: [txbf_lvt_clock_network {core_clk axi_clk}] clock network cells swa
 # The port delays count from the mean clock arrival, which only exists once the tree is built,
 # so the constraints are read again before the trees are balanced and timing is repaired.
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -178,7 +178,7 @@ puts "clock: [txbf_balance_leaves core_clk $::env(TXBF_CLOCK_WINDOW) 4] leaf del
 # BUFx16f. Hanging the buffer one stage higher on the branch was tried on r14's placement: the added load on the upper
 # branch delayed the other macro of the pair by 47 ps on estimates, so the buffers are only resized.
 puts "clock: [txbf_macro_lead core_clk $macro_buffers $::env(TXBF_MACRO_LEAD) 4] macro clock buffer changes"
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 txbf_balance_axi $port $root_x $root_y $routing_shift

@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = txbf
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(TXBF_RTL)
-export SDC_FILE = $(TXBF_ROOT)/constraints/txbf_func.sdc
+export SDC_FILE = $(TXBF_SDC_FUNC)
 # The flow times scan enable as a free input, so that shift paths get hold repair.
 export TXBF_SCAN_FREE = 1
 
@@ -29,7 +29,7 @@ export SYNTH_CANONICALIZE_TCL = $(TXBF_ROOT)/flow/synth_keep.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = $(TXBF_CORE_PERIOD)
 # The sine tables of the decoder and the CSD rotators are constant arrays of up to 6,656 bits, which map to logic.
 export SYNTH_MEMORY_MAX_BITS = 8192
 

@@ -24,7 +24,7 @@ remove_fillers
 # SIGN-OFF VIEW
 # The constraints are read as sign-off reads them, with scan enable held low, on the extracted parasitics at both corners.
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(TXBF_SPEF_SLOW)
 read_spef -corner fast $::env(TXBF_SPEF_FAST)

@@ -6,7 +6,7 @@ read_db $::env(TXBF_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

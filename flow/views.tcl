@@ -16,7 +16,7 @@ read_db $::env(VIEW_DB)
 set ::env(TXBF_VIEWS) 1
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 # The SoC drives scan_en from its test controller, so the model gives it setup and hold like any other input.
 unset_case_analysis [get_ports scan_en]

@@ -19,7 +19,7 @@ foreach corner {ss tt ff} {
 set mode $::env(VIEW_MODE)
 unset -nocomplain ::env(TXBF_SCAN_FREE) ::env(TXBF_VIEWS)
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_$mode.sdc
+read_sdc $::env(TXBF_SDC_[string toupper $mode])
 
 set slack [open $::env(VIEW_WORK)/slack_$mode.tsv w]
 foreach corner {ss tt ff} {

@@ -10,6 +10,7 @@ status=0
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 bench=$(python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))') || exit 1
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
 top_file=$(grep -l '^module txbf ' $files | head -1)
 if [ -z "$top_file" ]; then
   echo "FAIL: no file holds module txbf"
@@ -63,7 +64,7 @@ for lanes in 3 4 5 6 7 8; do
   for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     log="$build/$name.log"
-    "$build/obj/Vtxbf_tb" $run +period_ns=0.941 > "$log" 2>&1
+    "$build/obj/Vtxbf_tb" $run +period_ns=$period > "$log" 2>&1
     if [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
       failed="$failed $run"
     fi

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # before the constraints are read.
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_func.sdc
+read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 proc eco1_slack {title spef} {
   read_spef -corner slow $spef
