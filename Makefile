@@ -28,9 +28,11 @@ SIGNOFF_NAME = txbf-1125mhz
 LIMITS = signoff/txbf_1125mhz.limits.toml
 GRADE_SUFFIX = _1125mhz
 GRADE_SOURCES = grade-sources
-# Every pin is placed from release 1.2's table at the floorplan, fixed, before the first global placement.
+# Every pin is placed from release 1.2's table at the floorplan, fixed, before the first global placement. The pin
+# placer then runs without flow/pins.tcl, because its edge constraints on fixed pins crash it.
 PIN_TABLE = constraints/pins_release_1_2.tsv
-GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl
+GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl \
+  PRE_IO_PLACEMENT_TCL=
 else
 $(error GRADE is release or 1125mhz, not $(GRADE))
 endif
@@ -68,14 +70,15 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   TXBF_CORE_PERIOD=$(CORE_PERIOD) TXBF_AXI_PERIOD=$(AXI_PERIOD) \
   $(GRADE_FLOW) DONT_USE_CELLS="$(DONT_USE)"
 
-FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOOR_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+  $(if $(PIN_TABLE),flow/pin_table_place.tcl $(PIN_TABLE))
 PLACE_SCRIPTS = flow/setup.tcl flow/scan_chains.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enable.tcl flow/detail_place.tcl flow/clock_prepare.tcl flow/clock_network.tcl flow/scan_chains.tcl flow/clock.tcl
 SDC = $(SDC_FUNC) $(SDC_SHIFT)
 
 
 .PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
-        check-floorplan-bad signoff-fn signoff-early bench-every-l outline eco clean
+        check-floorplan-bad check-floorplan-pins-bad pin-table signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
 
@@ -372,6 +375,19 @@ check-final-floorplan:
 	TXBF_DB=$(FINAL_DB) TXBF_FINAL=1 $(if $(PIN_TABLE),TXBF_PIN_TABLE=$(PIN_TABLE)) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl
 
+# Release 1.2's pin table with tone_valid one pin pitch north, against the placed database
+check-floorplan-pins-bad:
+	@test -f $(BUILD)/placed.odb || { echo "FAIL: no placed database, run make place"; exit 1; }
+	flow/expect_fail.sh tests/cases/pin_table_moved.expect -- \
+	  env TXBF_DB=$(BUILD)/placed.odb TXBF_PIN_TABLE=tests/cases/pin_table_moved.tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(CHECK_CORES) flow/check_floorplan.tcl
+
+# Release 1.2's pin table, written from its database
+pin-table:
+	@test -f $(BUILD)/release.odb || { echo "FAIL: no $(BUILD)/release.odb, run make eco"; exit 1; }
+	TXBF_SOURCE="release 1.2's database" TXBF_DB=$(BUILD)/release.odb TXBF_OUT=constraints/pins_release_1_2.tsv \
+	  openroad -exit -no_splash -threads 1 flow/pin_table.tcl
+
 check-floorplan-bad:
 	flow/expect_fail.sh tests/cases/floorplan_bad.expect -- \
 	  env TXBF_DEF=tests/cases/floorplan_bad.def TXBF_CONFIG=tests/cases/floorplan_bad.mk FLOW_HOME=$(FLOW_HOME) \
@@ -443,10 +459,12 @@ clean:
 
 FORCE:
 
-# Negative setup endpoints of a database, grouped by unit and register
+# Negative setup endpoints of a database, grouped by unit and register; SPEF names extracted parasitics and
+# SLACK_MAX, in ps, widens the list
 report-slack:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=report_slack \
-	  TXBF_DB=$(CURDIR)/$(or $(DB),$(BUILD)/placed.odb)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=$(or $(LOG_STEM),report_slack) \
+	  $(if $(CHECK_LOG_DIR),LOG_DIR=$(abspath $(CHECK_LOG_DIR))) TXBF_DB=$(abspath $(or $(DB),$(BUILD)/placed.odb)) \
+	  $(if $(SPEF),TXBF_SPEF=$(abspath $(SPEF))) $(if $(SLACK_MAX),TXBF_SLACK_MAX=$(SLACK_MAX)) $(if $(MODE),TXBF_MODE=$(MODE))
 
 # Boundary cell, port register and boundary wire of every port, with sign-off's SPEF where SPEF names one
 report-ports:

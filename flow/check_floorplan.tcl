@@ -229,6 +229,61 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {$checked > 0 && ![llength $misplaced]}] "[expr {$checked - [llength $misplaced]}] of $checked signal pins on their edge [lrange $misplaced 0 5]"
 
+# PIN TABLE
+# The status column is not compared, because the table's source may hold its pins PLACED where a grade fixes them.
+if {[info exists ::env(TXBF_PIN_TABLE)] && $::env(TXBF_PIN_TABLE) ne ""} {
+  set file [open $::env(TXBF_PIN_TABLE)]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set differences {}
+  if {![regexp {at (\d+) DBU per um} [lindex $lines 0] -> units] || $units != [$block getDbUnitsPerMicron]} {
+    lappend differences "line 1 does not give [$block getDbUnitsPerMicron] DBU per um"
+  }
+  if {[lindex $lines 1] ne [join {name layer xlo ylo xhi yhi status} \t]} {
+    lappend differences "line 2 is not the header"
+  }
+  set table [dict create]
+  set number 2
+  foreach line [lrange $lines 2 end] {
+    incr number
+    if {![regexp {^([^\t]+)\t(\w+)\t(-?\d+)\t(-?\d+)\t(-?\d+)\t(-?\d+)\t\w+$} $line -> name layer xlo ylo xhi yhi]
+        || [dict exists $table $name]} {
+      lappend differences "line $number does not parse"
+      continue
+    }
+    dict set table $name "$layer $xlo $ylo $xhi $yhi"
+  }
+
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    if {![dict exists $table $name]} {
+      lappend differences "port $name is not in the table"
+      continue
+    }
+    incr compared
+    if {$shapes ne [list [dict get $table $name]]} {
+      lappend differences "$name at [expr {[llength $shapes] ? [join $shapes {, }] : "no shape"}] (table [dict get $table $name])"
+    }
+    dict unset table $name
+  }
+  foreach name [dict keys $table] {
+    lappend differences "table pin $name is not a port"
+  }
+  set count [llength $differences]
+  verdict pin_table [expr {$compared > 0 && !$count}] \
+    "$compared signal pins against [file tail $::env(TXBF_PIN_TABLE)], $count [expr {$count == 1 ? "difference" : "differences"}] [lrange $differences 0 4]"
+}
+
 # LAYERS
 set signal_layers {M2 M3 M4 M5 M6 M7}
 verdict routing_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \

@@ -5,16 +5,31 @@ read_db $::env(TXBF_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 set mode [expr {[info exists ::env(TXBF_MODE)] ? $::env(TXBF_MODE) : "func"}]
-read_sdc $::env(TXBF_ROOT)/constraints/txbf_$mode.sdc
-estimate_parasitics -placement
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-puts "$mode negative endpoints: [llength $paths]"
+read_sdc $::env(TXBF_SDC_[string toupper $mode])
+
+# PARASITICS
+# A routed database is read with the SPEF that TXBF_SPEF names, an earlier one with placement estimates.
+if {[info exists ::env(TXBF_SPEF)] && $::env(TXBF_SPEF) ne ""} {
+  read_spef $::env(TXBF_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# WORST PATH OF EACH CLOCK
+# A later search frees the path ends of an earlier one, so these come before the endpoint list.
 foreach group {core_clk axi_clk} {
   set worst_path [find_timing_paths -path_delay max -group_path_count 1 -path_group $group]
   if {[llength $worst_path]} {
     puts [format "%s %s worst setup slack %.1f" $mode $group [expr {[$worst_path slack] * 1e12}]]
   }
 }
+
+# ENDPOINTS BY UNIT AND REGISTER
+# TXBF_SLACK_MAX, in ps, widens the list to endpoints under that slack.
+set slack_max [expr {[info exists ::env(TXBF_SLACK_MAX)] ? $::env(TXBF_SLACK_MAX) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+  -slack_max [expr {$slack_max * 1e-12}] -sort_by_slack]
+puts "$mode endpoints under $slack_max ps: [llength $paths]"
 array set worst {}
 array set count {}
 array set total {}
