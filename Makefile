@@ -77,7 +77,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enabl
 SDC = $(SDC_FUNC) $(SDC_SHIFT)
 
 
-.PHONY: all synth floorplan place cts route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts groute route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
         check-floorplan-bad check-floorplan-pins-bad pin-table signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -131,6 +131,10 @@ cts: $(STAMPS)/cts.sha
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(STAGE) $@ $(RESULTS)/4_cts.odb $< flow/config.mk $(CTS_SCRIPTS) $(SDC) -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+# Global routing with its repair alone, to judge a change before detailed routing. The route stage runs it again.
+groute: $(STAMPS)/cts.sha
+	$(ORFS) do-5_1_grt
 
 route: $(STAMPS)/route.sha
 
@@ -459,12 +463,14 @@ clean:
 
 FORCE:
 
-# Negative setup endpoints of a database, grouped by unit and register; SPEF names extracted parasitics and
-# SLACK_MAX, in ps, widens the list
+# Negative setup endpoints of a database, grouped by unit and register. SPEF names extracted parasitics, TREE=1 times
+# a database with a clock tree with propagated clocks, ESTIMATE=global_routing takes a globally routed database's
+# routes for its estimates, and SLACK_MAX, in ps, widens the list.
 report-slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(SCRIPT),flow/report_slack.tcl) RUN_LOG_NAME_STEM=$(or $(LOG_STEM),report_slack) \
 	  $(if $(CHECK_LOG_DIR),LOG_DIR=$(abspath $(CHECK_LOG_DIR))) TXBF_DB=$(abspath $(or $(DB),$(BUILD)/placed.odb)) \
-	  $(if $(SPEF),TXBF_SPEF=$(abspath $(SPEF))) $(if $(SLACK_MAX),TXBF_SLACK_MAX=$(SLACK_MAX)) $(if $(MODE),TXBF_MODE=$(MODE))
+	  $(if $(SPEF),TXBF_SPEF=$(abspath $(SPEF))) $(if $(SLACK_MAX),TXBF_SLACK_MAX=$(SLACK_MAX)) $(if $(MODE),TXBF_MODE=$(MODE)) \
+	  TXBF_TREE=$(if $(or $(SPEF),$(TREE)),1,0) $(if $(ESTIMATE),TXBF_ESTIMATE=$(ESTIMATE))
 
 # Boundary cell, port register and boundary wire of every port, with sign-off's SPEF where SPEF names one
 report-ports:

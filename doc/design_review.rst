@@ -313,3 +313,100 @@ above, the last column names what must cover each finding.
      - low
      - The interface specification gives version 2 and its reset value, the saturating counts and the read against a count step. The model does not hold ``FB_COUNT`` or ``CONFIG``, so it does not change. ``make views-eco1`` builds the hand-off views from ``build/eco1/eco1.odb`` and compares the abstract's pins with release 1.2's.
      - ``make views-eco1``
+
+The 1.125 GHz grade was first checked against release 1.3's flow and
+sign-off by reading, which gave G1 to G4. The plan of the grade, section 1.125
+GHz grade of the specification, was then reviewed from the requirements and
+that section alone. The review worked the stall tree, edges 9 and 12, the lane
+products, the worst crossing path of run r15 and hold at FF on the macro
+inputs through the plan, recomputed its budgets and gave K1 to K12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The pin script assigns each port to an edge only, and the pin placer chooses positions along it from the placed cells (``s_axi_araddr`` and ``s_axi_awaddr`` interleave on the north edge, ``fb_first`` sits inside the ``fb_data`` span). A netlist synthesized for 888.9 ps places differently, so ``frozen`` fails ``pins`` and ``pin_order`` over the 427 signal pins.
+     - serious
+     - Release 1.2's pin table is committed with its generator (``constraints/pins_release_1_2.tsv``, ``flow/pin_table.tcl``). The grade's floorplan places every pin from it, fixed, before the first global placement, and the floorplan check compares the placed pins with the table. The grade's sign-off command builds release 1.2's database first, for the ``frozen`` start.
+     - sign-off ``frozen`` on the grade, ``make check-floorplan-pins-bad`` in CI (one pin moved)
+   * - G2
+     - The SDC fixed the periods at 941 and 1882 ps. A file that set the grade's periods and then read the base SDC would end at 941 ps, with the scan port delays (0.4 of the period) and the reset bounds (one period) at release 1.3's values. The tree step, the ECO round, the views and several checks read the base SDC and sign-off configuration by fixed path.
+     - serious
+     - The periods are defaults of the SDC that ``TXBF_CORE_PERIOD`` and ``TXBF_AXI_PERIOD`` replace, a mode variable in sign-off and the same variable in the flow. ``GRADE`` in the Makefile sets the periods, the design file, the build folder and the sign-off configuration, and every script takes the SDC from ``TXBF_SDC_FUNC`` or ``TXBF_SDC_SHIFT``. Because release 1.2's stage inputs changed, ``make signoff`` from an empty build folder must rebuild release 1.2 and ECO 1 to r20's databases.
+     - sign-off ``sdc`` on the grade, ``make signoff`` from an empty build folder
+   * - G3
+     - ECO 1's design file runs the bench at 941 ps, so the workload prints 265.7 Mtones/s against the grade's 281.0, and the project's bench figure check read the base design and limits and would pass falsely.
+     - medium
+     - The grade has its own design file with ECO 1's files and bench and the grade's clocks. The bench figure check takes its design and limits files as arguments and fails on release 1.3's figures against the grade's goals.
+     - ``make GRADE=1125mhz signoff-bench`` in CI (281.2 Mtones/s), ``make check-bench-figures-bad``
+   * - G4
+     - With no locked file of the grade's name, a kinder port budget or a missing outline goal would pass the lock and sign-off, and the grade's rows cannot be laid over the locked base file (``macro_mw`` differs).
+     - medium
+     - ``signoff/txbf_1125mhz.limits.toml`` is in the lock, and the grade's configuration includes it.
+     - sign-off ``lock`` on the grade
+   * - K1
+     - The stall budget left its 52 ps term unlabelled, and with the 51.5 ps skew of release 1.3 taken off the SLVT tree's 55 ps margin the lead of a gate's clock over its registers could exceed its 188 ps estimate by only 3.4 ps. A buffer tree scales nearer 0.86 than 0.82 with SLVT cells, which leaves the row 11 ps short before any error in the lead.
+     - serious
+     - The 52 ps is the ``ICGx1`` enable setup, and the section now gives every term. The lead and the skew are not estimated further: the flow times each gate's clock pin and its registers on the tree, and every run reports the stage clock-gate enables by gate. A stall path that cannot close by implementation is recorded with its cause.
+     - runs of the grade (enables by gate), sign-off ``slack``
+   * - K2
+     - Edge 12 closes with 88 ps only at a 0.82 SLVT ratio. Its compound add, round select and saturation are not full adders, and at 0.86 it keeps 56 ps, which 15 to 29 ps of extraction loss and the skew take below zero even with its whole cone in SLVT.
+     - serious
+     - The section gives edge 12 at 0.86. The grade is closed on the flow's timing with propagated clocks and repairs to 40 ps over the constraint after the tree and after global routing, which is the routing allowance. Edge 12's registers (``u_csd/chain_data``) are reported in every run.
+     - runs of the grade, sign-off ``slack``
+   * - K3
+     - A row was called short against 51.5 ps, the skew of the tree with the macros, which is pessimistic for register-to-register rows and, without the 5% clock derate, optimistic by about 30 ps.
+     - medium
+     - The threshold is dropped. Each path's own clock penalty, with derates and clock reconvergence, is in the flow's and sign-off's timing.
+     - runs of the grade
+   * - K4
+     - The lane digits (edges 4 to 7) were estimated 270 ps inside their budget, but placement measured them 217 ps lower, +53 ps at 888.9 ps with ideal clocks, which skew and extraction take below zero. The section used placed data to loosen the lane products only.
+     - medium
+     - The section says that the estimates cannot size the rows and that the grade is closed on measured timing. The lane digit registers (``u_mapper/g_lane.xi_digits``, ``xq_digits``) are reported in every run.
+     - runs of the grade, sign-off ``slack``
+   * - K5
+     - Paths inside ``axi_clk`` and the AXI ports lose 104.6 ps, not 52.1 ps, and the port budgets were not carried over except for ``chain_ready``.
+     - medium
+     - The section gives the ``axi_clk`` loss and a table of the port budgets at the grade's periods. The ports count from the mean clock arrival, so the tree's insertion delay does not count against them, and a failing case that assumed an ideal port clock (``chain_*`` out at about -15 ps) does not apply.
+     - sign-off ``slack`` and ``constrained`` on the grade
+   * - K6
+     - Taking one ``axi_clk`` root delay buffer out was checked only for hold at FF into ``core_clk``. It also costs paths into ``axi_clk`` and the AXI inputs 23 ps of setup, and paths into ``core_clk`` 23 ps of hold at SS.
+     - medium
+     - The step is dropped, and the ``axi_clk`` tree is built as for release 1.3. The ``ru_read`` paths are closed by repair.
+     - runs of the grade (worst crossing in each direction)
+   * - K7
+     - The crossing row of the SLVT table asked 42 ps from 50 cells, which the text did not support.
+     - minor
+     - The row is gone. Repair sizes the crossing from its measured slack.
+     - runs of the grade
+   * - K8
+     - The edge 12 cone of 1,500 cells was counted by another method than the other rows.
+     - minor
+     - The table of SLVT cells by row is replaced by the range of the estimate (4,600 to 7,100 cells) and the measured share.
+     - ``make check-vt-share`` on the grade
+   * - K9
+     - The rows had no routing allowance, although the crossing had one. With 29 ps added the estimate rises to about 7,100 SLVT cells (8.1%).
+     - minor
+     - The section gives both figures, and the flow's 40 ps repair margin is the allowance.
+     - ``make check-vt-share`` on the grade
+   * - K10
+     - The rule of no SLVT on paths with under 15 ps of hold slack at FF did not say when hold slack is read, and read before hold repair it would bar cells shared by long and short paths.
+     - minor
+     - The rule is dropped. Repair fixes hold after its setup repair in each step, so the hold repair that follows sees every swap.
+     - sign-off ``slack`` (hold at FF), runs of the grade (hold buffers)
+   * - K11
+     - Some budget terms were unlabelled, and edge 2's margin read 307 for 308.
+     - minor
+     - Every term is named and the margin corrected.
+     - none needed
+   * - K12
+     - The power estimate left out the leakage of the added SLVT cells, several times that of LVT.
+     - minor
+     - Sign-off's power figure holds the leakage of every cell, and the run record gives it beside release 1.3's.
+     - sign-off ``power`` on the grade

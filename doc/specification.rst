@@ -1632,3 +1632,187 @@ References
   reconstruction of V).
 * MultiVic: A Time-Predictable RISC-V Multi-Core Processor Optimized for Neural
   Network Inference, section 3 (Proposed hardware architecture).
+
+
+1.125 GHz grade
+===============
+
+The 1.125 GHz grade is a faster speed grade of the same block. Its function is
+exactly that of release 1.3, the frozen RTL with the patch of ECO 1, and its
+RTL does not change. The outline (264.384 x 165.24 um) and all pins are those
+of release 1.2, placed from release 1.2's pin table. ``core_clk`` runs at
+1.125 GHz (888.9 ps) and ``axi_clk`` at 562.5 MHz (1,777.8 ps). ``axi_clk`` is
+still the divide-by-two of the same source with its rising edges aligned, and
+a path between the two clocks gets one ``core_clk`` cycle. Uncertainties,
+corners, OCV, port budgets, the 100 MHz scan shift, the one-cycle stall, the
+13-cycle latency and the limits on layers, IR drop, SLVT share and clock pin
+slew stay as in release 1.3, in picoseconds or in cycles.
+
+At one tone every four cycles the rate is 1000 / (4 x 0.8889) = 281.2
+Mtones/s, against a limit of at least 281.0. The 512-group report load
+measured 8.462 us at 941 ps (run r20), which is 8,993 cycles. The RTL bench at
+888.9 ps gives 281.2 Mtones/s, 13 cycles of latency and a report load of
+7.994 us against the limit of 10 us. The macro power estimate of section Power
+grid scales with the clock to 1.59 mW a macro.
+
+Stage budget at 888.9 ps
+------------------------
+
+The budgets follow section Stage budget at the new period, with its logic and
+wire figures and 5% OCV on the totals. A register stage has 888.9 ps less
+28 ps setup uncertainty, 78 ps clock-to-output and 25 ps setup, which is
+757.9 ps for logic and wire. A stage that ends at a macro has
+888.9 - 28 - 78 - 55 = 727.9 ps, and the stage that starts at a macro
+888.9 - 28 - 252 - 25 = 583.9 ps. Each is 52.1 ps less than at 941 ps. Paths
+inside ``axi_clk`` lose 104.6 ps, because its period falls from 1,882 to
+1,777.8 ps.
+
+For an SLVT total we scale the logic by 0.82 and keep the wire. In the table
+of cell delays the SLVT figures of the logic cells lie between 0.80 (``FAx1``
+sum) and 0.86 (``NAND2x1``) of the LVT ones. Edge 12, for example, gives
+(0.82 x 763 + 12) x 1.05 = 670 ps. Its compound add, round select and
+saturation hold few full adders, so its ratio is nearer 0.86, which gives
+702 ps and 56 ps of margin. Flip-flops and clock buffers stay LVT.
+
+.. table:: Stage budget at 888.9 ps and SS in ps (estimates)
+
+   ====== ======== ====== ========== ========= =========== ===============================================
+   Edge   LVT      Budget LVT margin SLVT      SLVT margin Worst path
+   ====== ======== ====== ========== ========= =========== ===============================================
+   1      645      757.9  113                              index fan-out, 74 compares, 4-bit subtract
+   2      450      757.9  308                              one-hot select of 74 rows, fan-out to channels
+   3      329      727.9  399                              9-bit entry add, macro pins
+   4      63       583.9  521                              macro output, bank mux, read register
+   4      420      757.9  338                              entry bit 8, select fan-out, bank mux
+   4 to 7 488      757.9  270                              stream select, Booth recode, load select
+   5 to 8 761      757.9  -3         641       117         coefficient fan-out, Booth rows, five FA levels
+   6 to 9 563      757.9  195                              one FA level, 27-bit prefix add
+   9      793      757.9  -35        656       102         Booth select, three FA levels, 11-bit add
+   10     664      757.9  94                               round decision, 17-bit increment, saturation
+   10     549      757.9  209                              CSD table look-up, Booth recode
+   11     739      757.9  19         608       150         sample fan-out, Booth rows, six FA levels
+   12     814      757.9  -56        670       88          compound add, round select, saturation, load enable
+   stall  553      542.9  -10        488       55          ``ready_q`` to every stage clock-gate enable
+   ====== ======== ====== ========== ========= =========== ===============================================
+
+The budget leaves out the clock skew between launch and capture registers and
+the loss from global routing's estimates to extracted parasitics. These
+estimates are not fine enough to size the SLVT cells of a row, and at placement
+the lane digits (edges 4 to 7) had about 220 ps less than their estimate while
+the lane products had about 50 ps more (section Placed slack). The grade is
+therefore closed on the flow's own timing with propagated clocks, which holds
+the real skew, derates and clock reconvergence. The flow repairs setup to
+40 ps over the constraint after the tree and again after global routing, as
+for release 1.3, and that margin is the allowance for routing and extraction.
+
+Ports
+-----
+
+The port budgets stay in picoseconds and count from the mean clock arrival at
+the block's registers, so the insertion delay of the tree does not count
+against them. Each loses the 52.1 ps or 104.6 ps of its clock.
+
+.. table:: Port budgets at 888.9 ps and 1,777.8 ps
+
+   ================= ======================= ========================================
+   Ports             Outside (ps)            Inside the block (ps)
+   ================= ======================= ========================================
+   ``tone_*`` in     376                     888.9 - 376 - 28 - 25 = 459.9
+   ``fb_*`` in       470                     888.9 - 470 - 28 - 25 = 365.9
+   ``chain_*`` out   423                     888.9 - 423 - 28 - 78 = 359.9
+   ``chain_ready``   423                     888.9 - 423 - 28 - 25 = 412.9
+   ``s_axi_*`` in    1,035                   1,777.8 - 1,035 - 56 - 25 = 661.8
+   ``s_axi_*`` out   1,035                   1,777.8 - 1,035 - 56 - 78 = 608.8
+   ================= ======================= ========================================
+
+SLVT cells
+----------
+
+SLVT cells are placed by the flow's timing repair, which swaps a cell on a
+failing path to its SLVT twin before it resizes or buffers. Synthesis maps to
+LVT and RVT only, and the flip-flops and the clock network stay LVT. The cap
+is 25% of the cells, about 21,800 of the routed block, and the share is
+checked on every database with a tree.
+
+On the estimates above the short rows (edges 5 to 8, 9, 11 and 12 and the
+stall) need about 4,600 SLVT cells if the whole SLVT gain of a cone is spread
+over its paths, and about 7,100 with a 29 ps routing allowance on each row,
+5.3% to 8.1% of the cells. With every cell of these cones in SLVT the share
+would still be under 13%, so the cap leaves room for any path that the
+estimates miss.
+
+Stall at 888.9 ps
+-----------------
+
+The stall runs from ``ready_q`` through the advance OR and one buffer tree to
+the stage clock-gate enables and the ungated enables in one cycle, because the
+13-cycle latency leaves no edge to pipeline it. Its budget is 888.9 ps less
+28 ps setup uncertainty, 78 ps clock-to-output of ``ready_q``, 52 ps enable
+setup of ``ICGx1`` and 188 ps for the lead of the gate's clock pin over its
+registers, which is 542.9 ps. The lead is an estimate, and the leaf balance of
+run r14 put one more buffer stage behind many gates, which lengthens it. The
+SLVT tree at 488 ps then keeps 55 ps, less whatever the lead exceeds 188 ps by.
+
+The flow's timing holds the real lead, because each gate's clock pin and its
+registers are timed on the tree. The stage clock-gate enables are reported by
+gate in every run of the grade, and a gate whose enable fails is sized or has
+its enable tree rebuffered by repair. A stall path that cannot close by
+implementation is recorded with its cause and is not fixed in the RTL.
+
+Clock crossing
+--------------
+
+Paths between ``axi_clk`` and ``core_clk`` get one ``core_clk`` cycle, 888.9
+ps, in either direction. The constraints set the setup uncertainty on each
+clock, and static timing applies that of the capturing clock. A path from
+``axi_clk`` into ``core_clk`` therefore carries 28 ps and one from
+``core_clk`` into ``axi_clk`` 56 ps.
+
+The worst crossing path of run r15, and of the block, runs from
+``u_axi/req_addr[6]`` to ``u_regs/ru_read[9]`` through about 780 ps of RU map
+logic. It met 941 ps by +10.0 ps, and by +10.05 ps on ECO 1's database (run
+r20), so at equal delay it misses 888.9 ps by 42.1 ps. Its launch clock
+arrives at 394.2 ps and its capture clock, early with its derate, at 338.9 ps
+(run r15). Taking one of the ten ``axi_clk`` root delay buffers out would move
+every ``axi_clk`` register about 23 ps earlier. That helps paths into
+``core_clk`` at setup but costs them 23 ps of hold at SS, and costs paths into
+``axi_clk`` and the AXI inputs 23 ps of setup. The grade keeps the buffers and
+closes the ``ru_read`` paths by repair, which in run r16 raised the worst
+slack from +16.1 to +33.1 ps with 16 threshold voltage swaps.
+
+Hold
+----
+
+Hold does not depend on the period, because the edges are aligned and the
+hold uncertainty and the 100 MHz scan clock do not change. At equal delay the
+grade starts from the hold of release 1.3, +23.2 ps at SS, +15.0 ps at TT and
++5.6 ps at FF (run r20). Release 1.2's database, to which ECO 1 adds ten logic
+cells, holds 4,590 hold buffers, 4,436 placed after the tree and 154 after
+global routing (run r15).
+
+SLVT cells are faster at FF as well, so a path that gets them loses hold
+margin there. Repair fixes hold after its setup repair in each of its two
+steps, with a 15 ps margin, so a swap made for setup is seen by the hold
+repair that follows it. Scan links, port inputs and macro inputs carry most of
+the hold buffers (run r14), and few of them lie in the arithmetic cones that
+need SLVT. The worst hold at FF of releases 1.2 and 1.3 is a macro input,
+``u_ingest/record_group[0]`` to ``u_staging_bank0/u_macro/addr_in[0]`` at +5.6
+ps (run r15). The macro's hold requirement of about 50 ps comes from its
+typical-only view and applies at every corner, so hold at the macro pins is
+an estimate.
+
+Grade run
+---------
+
+The record of the grade's runs in runs/ gives, against the targets above:
+
+* setup at SS with the worst path of the crossing in each direction, the lane
+  products, the CSD stages, the stage clock-gate enables and the ports,
+* hold at SS, TT and FF, the worst class and macro input at FF, and the hold
+  buffers after the tree and after global routing,
+* the SLVT share and the units whose cells were swapped,
+* the ``core_clk`` skew with the macros and the clock pin slew at TT,
+* tone rate, latency and report load from the bench at 888.9 ps,
+* power and static IR drop per rail, both estimates, with the SLVT cells'
+  leakage,
+* outline, pins and pin order against release 1.2, utilization and layers.

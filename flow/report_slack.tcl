@@ -5,12 +5,19 @@ read_db $::env(TXBF_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset -nocomplain ::env(TXBF_SCAN_FREE)
 set mode [expr {[info exists ::env(TXBF_MODE)] ? $::env(TXBF_MODE) : "func"}]
+# A database with a clock tree is timed with propagated clocks, and its ports from the mean clock arrival.
+if {[info exists ::env(TXBF_TREE)] && $::env(TXBF_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TXBF_SDC_[string toupper $mode])
 
 # PARASITICS
-# A routed database is read with the SPEF that TXBF_SPEF names, an earlier one with placement estimates.
+# A routed database is read with the SPEF that TXBF_SPEF names, a globally routed one with estimates from its
+# routes, and an earlier one with placement estimates.
 if {[info exists ::env(TXBF_SPEF)] && $::env(TXBF_SPEF) ne ""} {
   read_spef $::env(TXBF_SPEF)
+} elseif {[info exists ::env(TXBF_ESTIMATE)] && $::env(TXBF_ESTIMATE) eq "global_routing"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -28,7 +35,7 @@ foreach group {core_clk axi_clk} {
 # TXBF_SLACK_MAX, in ps, widens the list to endpoints under that slack.
 set slack_max [expr {[info exists ::env(TXBF_SLACK_MAX)] ? $::env(TXBF_SLACK_MAX) : 0}]
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max [expr {$slack_max * 1e-12}] -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 puts "$mode endpoints under $slack_max ps: [llength $paths]"
 array set worst {}
 array set count {}
