@@ -216,7 +216,8 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) 
 VIEWS_LIBERTY = $(foreach corner,ss tt ff,$(VIEWS)/txbf_$(corner).lib $(VIEWS)/txbf_$(corner)_early.lib)
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad
+.PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad \
+  views-1125mhz
 
 # make views builds the hand-off views of release 1.3, ECO 1's database, after those of release 1.2, whose abstract
 # gives the pins that release 1.3 must keep.
@@ -244,6 +245,13 @@ views-eco1: eco1-layout
 	  VIEWS_DB=$(ECO1)/eco1.odb VIEWS_GDS=$(ECO1)/eco1.gds VIEWS_NETLIST=$(ECO1)/eco1.v \
 	  VIEWS_PARASITICS=build/views_eco1_parasitics
 	$(PYTHON_EXE) flow/views_lef_pins.py $(VIEWS)/txbf.lef $(VIEWS_ECO1)/txbf.lef
+
+# The 1.125 GHz grade's views in folders of their own, whose abstract must give release 1.2's pins, which make
+# views-release builds
+views-1125mhz:
+	@test -f build/views/txbf.lef || { echo "FAIL views-1125mhz: no release abstract build/views/txbf.lef, run make views-release"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=1125mhz views-release
+	$(PYTHON_EXE) flow/views_lef_pins.py build/views/txbf.lef build/views_1125mhz/txbf.lef
 
 # Two small abstracts whose pins differ
 views-lef-pins-bad:
