@@ -324,7 +324,7 @@ signoff: eco
 # The own checks of the ECO stage's database, with the SPEF of its sign-off run
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports BENCH_LOGS=$(SIGNOFF_OUT) \
-	  CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
+	  BENCH_GATESIM=1 CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/parasitics CLOCK_TREE_DB=$(BUILD)/release.odb \
 	  VT_DESIGN=$(BUILD)/release.odb SCAN_DESIGN=$(ECO_RESULTS)/6_final.v FINAL_DB=$(BUILD)/release.odb \
 	  DB=$(BUILD)/release.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=build/ports$(GRADE_SUFFIX).tsv
 

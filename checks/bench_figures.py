@@ -2,6 +2,7 @@
 import argparse
 import csv
 import datetime
+import glob
 import json
 import os
 import re
@@ -72,6 +73,8 @@ def main():
     parser.add_argument("--from", dest="source", help="a signoff output folder whose bench logs are read")
     parser.add_argument("--out", default="build/checks/bench_figures")
     parser.add_argument("--csv", default="runs/bench_figures.csv")
+    parser.add_argument("--gatesim", action="store_true",
+                        help="also judge the gate simulation of the final netlist in the --from folder, every start")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
@@ -103,6 +106,24 @@ def main():
     if len(lanes) != 1:
         fail(f"the runs report L as {sorted(lanes) or 'nothing'}")
     lane_count = lanes.pop()
+
+    # GATE SIMULATION
+    # Each start state of the final netlist must print the RTL's figures exactly.
+    gate_starts = 0
+    if args.gatesim:
+        if not args.source:
+            fail("--gatesim needs --from")
+        for run, names in RUNS.items():
+            pattern = os.path.join(args.source, "gatesim", "final", f"run.test={run}.*.log")
+            paths = sorted(glob.glob(pattern))
+            if not paths:
+                fail(f"no gate simulation log {pattern}")
+            gate_starts = len(paths) if not gate_starts else min(gate_starts, len(paths))
+            for path in paths:
+                found, run_lanes = read_run(path)
+                for name in names:
+                    if found.get(name) is None or float(found[name]) != figures[name]:
+                        fail(f"{path} prints {name} {found.get(name)}, the RTL bench {figures[name]:g}")
 
     # GOALS
     with open(args.limits, "rb") as file:
@@ -147,6 +168,8 @@ def main():
 
     summary = (f"tone rate {figures['tone_rate_mtps']:g} Mtones/s, latency {figures['latency_cycles']:g} cycles, "
                f"report load {figures['report_load_us']:g} us at L = {lane_count}")
+    if gate_starts:
+        summary += f", equal in the gate simulation of the final netlist from {gate_starts} starts"
     if problems:
         fail(f"{summary}; " + "; ".join(problems))
     print(f"PASS bench_figures: {summary}, written to {args.csv}")

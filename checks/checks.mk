@@ -75,11 +75,13 @@ check-vt-share-bad:
 	  python3 checks/vt_share.py tests/cases/vt_share_slvt_heavy.v --out $(CHECKS_OUT)/vt_share_bad
 
 # BENCH FIGURES
-# The second bad input is release 1.3's figures at 941 ps, judged against the 1.125 GHz grade's goals.
-# With BENCH_LOGS set to a signoff output folder, its logs are read instead of running the bench.
+# With BENCH_LOGS set to a signoff output folder, its logs are read instead of running the bench, and with
+# BENCH_GATESIM set as well, the gate simulation logs of that folder must print the RTL bench's figures. The bad
+# inputs are a short run, release 1.3's figures at 941 ps judged against the 1.125 GHz grade's goals, and a gate
+# simulation whose latency differs from the RTL's.
 check-bench-figures:
 	python3 checks/bench_figures.py --design $(BENCH_DESIGN) --limits $(BENCH_LIMITS) --out $(CHECKS_OUT)/bench_figures \
-	  --csv $(BENCH_CSV) $(if $(BENCH_LOGS),--from $(BENCH_LOGS))
+	  --csv $(BENCH_CSV) $(if $(BENCH_LOGS),--from $(BENCH_LOGS)) $(if $(BENCH_GATESIM),--gatesim)
 
 check-bench-figures-bad:
 	$(EXPECT_FAIL) tests/cases/bench_figures_short.expect -- \
@@ -89,3 +91,6 @@ check-bench-figures-bad:
 	  python3 checks/bench_figures.py --from tests/cases/bench_figures_release_period \
 	    --design grade/1125mhz/design.json --limits signoff/txbf_1125mhz.limits.toml \
 	    --out $(CHECKS_OUT)/bench_figures_bad_period --csv $(CHECKS_OUT)/bench_figures_bad_period.csv
+	$(EXPECT_FAIL) tests/cases/bench_figures_gate_differs.expect -- \
+	  python3 checks/bench_figures.py --from tests/cases/bench_figures_gate_differs --gatesim \
+	    --out $(CHECKS_OUT)/bench_figures_bad_gate --csv $(CHECKS_OUT)/bench_figures_bad_gate.csv

@@ -112,7 +112,7 @@ ECO1_CHECKS = build/checks_eco1
 eco1-checks:
 	$(MAKE) --no-print-directory -k checks check-final-floorplan check-fanout report-ports \
 	  CHECKS_OUT=$(ECO1_CHECKS) CHECK_LOG_DIR=$(ECO1_CHECKS)/logs XRESET_DESIGN=$(ECO1_JSON) \
-	  BENCH_LOGS=$(ECO1_SIGNOFF) BENCH_CSV=$(ECO1_CHECKS)/bench_figures.csv BENCH_DESIGN=$(ECO1_JSON) \
+	  BENCH_LOGS=$(ECO1_SIGNOFF) BENCH_CSV=$(ECO1_CHECKS)/bench_figures.csv BENCH_DESIGN=$(ECO1_JSON) BENCH_GATESIM=1 \
 	  CLOCK_TREE_PARASITICS=$(ECO1_SIGNOFF)/parasitics CLOCK_TREE_DB=$(ECO1)/eco1.odb \
 	  VT_DESIGN=$(ECO1)/eco1.odb SCAN_DESIGN=$(ECO1)/eco1.v FINAL_DB=$(ECO1)/eco1.odb \
 	  DB=$(ECO1)/eco1.odb SPEF=$(ECO1_SIGNOFF)/parasitics/SS.spef OUT=$(ECO1_CHECKS)/ports.tsv
