@@ -457,6 +457,8 @@ ci-grade-flow:
 	@$(CI_STEP) grade-place --after grade-floorplan $(MAKE) --no-print-directory GRADE=1125mhz place
 	@$(MAKE) --no-print-directory -j 4 ci-grade-placed
 
+.PHONY: ci-grade-function ci-grade-flow ci-grade-placed grade-sources signoff-bench signoff-checks signoff-1125mhz signoff-grade
+
 ci-grade-placed: ci-grade-check-placed-func ci-grade-check-placed-shift ci-grade-signoff-early ci-grade-check-floorplan \
   ci-grade-check-floorplan-pins-bad
 

@@ -15,18 +15,27 @@ ECO1_SEEDS = 1 2 3 4 5 6 7
 .PHONY: eco1-sources eco1-synth eco1-signoff-fn eco1-mutants-regs eco1-vectors
 
 # PATCHED COPY
-# A patch that no longer applies exactly stops the target, because fuzz is not allowed.
+# A patch that no longer applies exactly stops the target, because fuzz is not allowed. Lanes that run side by side
+# may ask for the same copy, so it is patched aside under a lock and replaces the copy only when its content differs.
 # ECO1_COPY names another folder for a copy of its own, as the 1.125 GHz grade's build takes.
 ECO1_COPY = $(ECO1)
 
 eco1-sources:
 	@test -n "$(ECO1_RTL)" || { echo "FAIL eco1: no RTL files in $(ECO1_JSON)"; exit 1; }
-	rm -rf $(ECO1_COPY)/rtl $(ECO1_COPY)/tb
 	mkdir -p $(ECO1_COPY)
-	cp -r rtl tb $(ECO1_COPY)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_COPY) < $$patch || exit 1; \
-	done
+	flock $(ECO1_COPY)/sources.lock bash -c '\
+	  rm -rf $(ECO1_COPY)/sources.new && mkdir -p $(ECO1_COPY)/sources.new && \
+	  cp -r rtl tb $(ECO1_COPY)/sources.new/ && \
+	  for patch in $(ECO1_PATCHES); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_COPY)/sources.new < $$patch || exit 1; \
+	  done && \
+	  if diff -r $(ECO1_COPY)/sources.new/rtl $(ECO1_COPY)/rtl > /dev/null 2>&1 && \
+	     diff -r $(ECO1_COPY)/sources.new/tb $(ECO1_COPY)/tb > /dev/null 2>&1; then \
+	    echo "eco1-sources: $(ECO1_COPY) holds the patched copy"; \
+	  else \
+	    rm -rf $(ECO1_COPY)/rtl $(ECO1_COPY)/tb && mv $(ECO1_COPY)/sources.new/rtl $(ECO1_COPY)/sources.new/tb $(ECO1_COPY)/; \
+	  fi && \
+	  rm -rf $(ECO1_COPY)/sources.new'
 
 # SYNTHESIS OF THE PATCHED RTL
 # The frozen design's synthesis and settings, run on the copy.
