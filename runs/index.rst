@@ -243,6 +243,28 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,181
      - 11,749
+   * - `r21_periods_rebuild <r21_periods_rebuild.rst>`__
+     - 9a5807b
+     - make signoff from an empty build folder after the periods moved to one grade setting: release 1.2 byte-equal to r20's, SIGNOFF PASS with 27 checks, own checks pass, views rebuilt; ECO 1's part stopped twice (a waiting script's fault, then lack of memory), not compared
+     - +10.0 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +22.7 at SS, +5.6 at FF
+     - 0
+     - 0
+     - 87,171
+     - 11,748
+   * - `r22_grade_1125mhz <r22_grade_1125mhz.rst>`__
+     - d422930
+     - 1.125 GHz grade at 888.9 ps, synthesis to routing with release 1.2's pins; the routed database SIGNOFF PASS with 29 checks, frozen included; ECO stage stopped
+     - +4.0 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +6.1 at SS, +9.5 at FF
+     - 0
+     - 0
+     - 87,625
+     - 11,788
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

@@ -17,6 +17,24 @@ txbf,setup_slack_ns,0.010001
 txbf,synth_cells,82776
 txbf,timed_endpoints,33432
 txbf,wire_length_um,519826
+txbf-1125mhz,bench_latency_cycles,13
+txbf-1125mhz,bench_report_load_us,7.994
+txbf-1125mhz,bench_tone_rate_mtps,281.2
+txbf-1125mhz,bench_workload_end_ns,16493.1
+txbf-1125mhz,bench_workload_start_ns,9203.2
+txbf-1125mhz,cell_area_um2,11788.5
+txbf-1125mhz,core_area_um2,41849.5
+txbf-1125mhz,die_area_um2,43686.8
+txbf-1125mhz,excepted_endpoints,1228
+txbf-1125mhz,exceptions,12
+txbf-1125mhz,hold_slack_ns,0.006081
+txbf-1125mhz,max_delays_ns,12.6667
+txbf-1125mhz,period_ns,0.8889
+txbf-1125mhz,power_mw,63.6017
+txbf-1125mhz,setup_slack_ns,0.004021
+txbf-1125mhz,synth_cells,82810
+txbf-1125mhz,timed_endpoints,33432
+txbf-1125mhz,wire_length_um,523305
 txbf-eco1,bench_latency_cycles,13
 txbf-eco1,bench_report_load_us,8.462
 txbf-eco1,bench_tone_rate_mtps,265.7

@@ -25,8 +25,11 @@ checks passed, and ECO 1's database (`signoff/txbf_eco1.toml --release`, with `f
 against release 1.2) gave SIGNOFF PASS with 30 checks passed, the recorded figures
 among them in both. Every own check passed on both databases, and `make views-release`
 and `make views-eco1` built and read back the hand-off views of both (runs/r20). Both
-databases equal r19's byte for byte. Figures below are r15's, which r20 repeated in every
-recorded digit. Paths that touch a macro, power and IR drop rest on the typical-only
+databases equal r19's byte for byte. After the clock periods moved to one grade setting
+(commit 9a5807b), `make signoff` from an empty build folder rebuilt release 1.2's database
+byte-equal to r20's and signed it off again (run r21); its ECO 1 part did not complete, so
+ECO 1's database has not been shown equal to r20's since that change. Figures below are
+r15's, which r20 repeated in every recorded digit. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
 | Target (specification) | Measured, r15 |
@@ -63,6 +66,18 @@ touches a macro):
 
 Open items:
 
+* The 1.125 GHz grade's ECO stage, release database, sign-off against the release bars
+  and views are not built; its routed database is signed off (runs/r22). At +4.0 ps of
+  setup the ECO stage's 5 ps margin makes it resize one cell and rebuild every signal
+  wire, a full detailed routing run of 31 GB.
+* After commit 9a5807b, ECO 1's database has not been rebuilt and compared with r20's:
+  one attempt was stopped by a faulty waiting script and one killed for lack of memory
+  (runs/r21).
+* Hold at SS on the grade's routed database is +6.1 ps, against +22.7 ps for release
+  1.2, on the scan input `scan_in[7]` into chain 7 (`u_axi/s_axi_rdata[26]`); not looked into.
+* CI took 22 minutes (r21, beside another run), over the 20-minute aim; the two
+  function lanes with mutants are the longest.
+
 * The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
   less than in r14. Balancing `axi_clk` against its crossing flip-flops moved the target
   by 5 ps, less than the routed trees moved (runs/r15).
@@ -89,6 +104,37 @@ Open items:
   draws, and every draw of `make eco1-mutants-regs` now passes both bars; 21 survivors are
   left, argued in the specification (section ECO 1).
 
+## 1.125 GHz grade
+
+The 1.125 GHz grade is release 1.3's function (ECO 1's patched copy of the frozen RTL)
+closed at `core_clk` 888.9 ps and `axi_clk` 1,777.8 ps in the same outline and with
+every pin of release 1.2, placed fixed from `constraints/pins_release_1_2.tsv`. Its
+limits are `signoff/txbf_1125mhz.limits.toml`, its configuration
+`signoff/txbf_1125mhz.toml`, and `GRADE=1125mhz` builds it in `build/txbf_1125mhz`. The
+plan is section 1.125 GHz grade of the specification, reviewed in doc/design_review.rst
+(G1 to G4, K1 to K12). **The grade is not signed off yet.** Its routed database before
+the ECO stage (`build/txbf_1125mhz/6_final.odb`, run r22 at commit d422930, on the flow of
+release 1.3 with no setting changed) gave SIGNOFF PASS with 29 checks passed, `frozen`
+(ports, pins, pin order, outline against release 1.2) among them, and every own check
+passed on it. The grade's ECO stage, its release database, its sign-off against the
+release bars and its views are not built yet (runs/r22).
+
+| Figure (sign-off, r22; estimates where a path touches a macro) | Release 1.2 at 941 ps | Grade at 888.9 ps, routed |
+| --- | --- | --- |
+| Setup at SS / TT / FF | +10.0 / +211.7 / +273.3 ps | +4.0 / +200.3 / +242.1 ps (`u_axi/req_addr[6]` to `u_regs/ru_read[4]`) |
+| Hold at SS / TT / FF | +22.7 / +15.1 / +5.6 ps | +6.1 / +9.5 / +9.5 ps |
+| SLVT share | 0.9% | 2.0% of 87,625 cells |
+| Hold buffers, tree step and global routing | 4,436 and 154 | 1,833 and 154 |
+| core_clk skew with the macros, SS / FF | 51.4 / 41.1 ps | 45.1 / 45.7 ps |
+| Power at TT, static IR drop (estimates) | 60.34 mW, 0.85% | 63.60 mW, 0.88% |
+| Tone rate, latency, report load | 265.7 Mtones/s, 13, 8.46 us | 281.2 Mtones/s, 13, 7.99 us |
+| Pins against release 1.2's table | | 427 of 427 equal |
+
+![Cells of each unit of the 1.125 GHz grade's routed database](runs/images/grade_1125mhz.png)
+
+The grade's routed database of run r22, drawn by `make picture`, in the outline and with
+the macro row of release 1.2.
+
 ## Build, test and sign off
 
 The project needs the installed OpenROAD flow scripts (`$FLOW_HOME`) with the ASAP7
@@ -98,19 +144,23 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the bench at every L, the four-state reset check, every own check on its bad input, and the flow through global placement with the placed-database checks and `signoff run --early` |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the 1.125 GHz grade's bench at 888.9 ps, the bench at every L, the four-state reset check, every own check on its bad input, and the flow of the block and of the grade through global placement with the placed-database checks and `signoff run --early`; 23 steps, 22 minutes in r21 beside another run |
 | `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; 3 h 51 min in r20 (release 1.2 to its GDS 95 minutes at 8 threads a stage, its sign-off and checks 33, ECO 1's round 61 at 4 threads, its sign-off and checks 43), peak 31 GB |
 | `make release` | `make signoff` with `--release` in place of `--record` for both configurations, then `make views` |
 | `make views` | `make views-release`, then `make views-eco1`, about 35 minutes each at 4 threads |
 | `make views-release` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of release 1.2's database in `build/views`, each read back |
 | `make views-eco1` | the same views of ECO 1's database (release 1.3) in `build/views_eco1`, whose abstract must give release 1.2's pins |
+| `make signoff-1125mhz` | release 1.2's database first (the start that `frozen` compares with), then the 1.125 GHz grade from synthesis through its own ECO stage, `signoff run signoff/txbf_1125mhz.toml --record` and the own checks |
+| `make views-1125mhz` | the grade's hand-off views in `build/views_1125mhz`, read back, whose abstract must give release 1.2's pins (needs `make views-release`) |
 | `make signoff-6-final` | the same judgement of the flow's routed database before the ECO stage |
 | `make eco-trial` | the ECO round on a database where it must change cells, in folders of its own |
 
 Each stage saves its database under
 `build/txbf/` and reruns only when the content of its inputs changes; the thread count is
 part of each stage's command, so giving make another `NUM_CORES` rebuilds every stage.
-Smaller targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`,
+`GRADE=1125mhz` gives any target the grade's periods, design file, build folder and
+sign-off configuration. Smaller targets: `make synth`, `floorplan`, `place`, `cts`,
+`groute` (global routing alone, to judge a change), `route`, `final`, `eco`,
 `checks`, `report-slack`, `report-hold`, `report-ports`, `check-fanout`, `picture` and
 `model` (doc/model.rst).
 
