@@ -197,3 +197,20 @@ the machine's memory for the sign-off above, and the grade's release database,
 its sign-off against the release bars and its views are not built yet. A
 round that rebuilds every wire for one cell is the ECO stage as designed for
 release 1.2 (runs/r16); for the grade it costs a full detailed routing run.
+
+Views of the routed database
+----------------------------
+
+``make GRADE=1125mhz views-final`` built the hand-off views of the routed
+database in ``build/views_1125mhz`` (33 minutes at 4 threads, beside ECO 1's
+router runs of r21). The hand-off SDC sets ``core_clk`` at 888.900 ps, and
+the abstract gives release 1.2's pins:
+
+.. code-block:: text
+
+   PASS views_model_check: setup, hold and late and early clock to output of the models within 0.8 ps of flat timing at every port (ss, tt, ff)
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_ss_early.lib, txbf_tt.lib, txbf_tt_early.lib, txbf_ff.lib, txbf_ff_early.lib, ...)
+   PASS views_lef_pins: 429 pins with 499 shapes, size 264.384 BY 165.24, equal in build/views_1125mhz/txbf.lef and build/views/txbf.lef
+
+These are views of the routed database before the ECO stage, not of a
+release database.

@@ -67,7 +67,8 @@ touches a macro):
 Open items:
 
 * The 1.125 GHz grade's ECO stage, release database, sign-off against the release bars
-  and views are not built; its routed database is signed off (runs/r22). At +4.0 ps of
+  and the views of that database are not built; its routed database is signed off and
+  its views built (runs/r22). At +4.0 ps of
   setup the ECO stage's 5 ps margin makes it resize one cell and rebuild every signal
   wire, a full detailed routing run of 31 GB.
 * After commit 9a5807b, ECO 1's database has not been rebuilt and compared with r20's:
@@ -116,8 +117,10 @@ plan is section 1.125 GHz grade of the specification, reviewed in doc/design_rev
 the ECO stage (`build/txbf_1125mhz/6_final.odb`, run r22 at commit d422930, on the flow of
 release 1.3 with no setting changed) gave SIGNOFF PASS with 29 checks passed, `frozen`
 (ports, pins, pin order, outline against release 1.2) among them, and every own check
-passed on it. The grade's ECO stage, its release database, its sign-off against the
-release bars and its views are not built yet (runs/r22).
+passed on it. Its hand-off views (`make GRADE=1125mhz views-final`) read back within 0.8 ps
+of flat timing, and their abstract gives release 1.2's 429 pins. The grade's ECO stage,
+its release database, its sign-off against the release bars and the views of that
+database are not built yet (runs/r22).
 
 | Figure (sign-off, r22; estimates where a path touches a macro) | Release 1.2 at 941 ps | Grade at 888.9 ps, routed |
 | --- | --- | --- |
