@@ -76,7 +76,10 @@ start of ECO 1's sign-off. The second attempt, started at 08:31 in the same buil
 folder and marked as the first process for the kernel to kill on lack of
 memory, was killed at 08:50 (router at 13.3 GB) while the grade's ECO stage
 routed beside it. Both ended before
-``build/eco1/eco1.odb`` was written. Release 1.2's database, from which the
+``build/eco1/eco1.odb`` was written. A third attempt started at 09:21 in the
+same build folder, beside the grade's views only; it was in its sixth router
+run, with the same two held nets joined as in r20, when the work was landed,
+so its result is not recorded here. Release 1.2's database, from which the
 round starts, is byte-equal to r20's, and the round's scripts did not change
 apart from reading the SDC from ``TXBF_SDC_FUNC``.
 
