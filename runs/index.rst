@@ -245,7 +245,7 @@ estimates. Every timing figure rests on the typical-only view of
      - 11,749
    * - `r21_periods_rebuild <r21_periods_rebuild.rst>`__
      - 9a5807b
-     - make signoff from an empty build folder after the periods moved to one grade setting: release 1.2 byte-equal to r20's, SIGNOFF PASS with 27 checks, own checks pass, views rebuilt; ECO 1's part stopped twice (a waiting script's fault, then lack of memory), not compared
+     - make signoff from an empty build folder after the periods moved to one grade setting: release 1.2 byte-equal to r20's, SIGNOFF PASS with 27 checks, own checks pass, views rebuilt; ECO 1's round stopped twice (a waiting script's fault, lack of memory), then run on its own: ECO 1's database byte-equal to r20's
      - +10.0 (sign-off, extracted)
      - 0
      - included in core_clk figures

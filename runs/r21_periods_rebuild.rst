@@ -1,6 +1,6 @@
-============================================================
-r21 Release 1.2 rebuilt after the periods moved to one place
-============================================================
+======================================================================
+r21 Release 1.2 and ECO 1 rebuilt after the periods moved to one place
+======================================================================
 
 Commit 9a5807b moved the clock periods into one grade setting: the SDC takes
 them from ``TXBF_CORE_PERIOD`` and ``TXBF_AXI_PERIOD`` with release 1.3's as
@@ -37,6 +37,9 @@ Timeline
    * - ``make eco1-synth eco1-layout``, again
      - 08:31
      - 19, killed
+   * - ``make eco1-synth eco1-layout``, third attempt
+     - 09:21
+     - 63
 
 Release 1.2's database ``build/txbf/release.odb`` equals r20's byte for byte
 (md5 ef1a608d0cea1d2d058ffa912538f375). Its sign-off gave:
@@ -68,18 +71,26 @@ database by ``make pin-table``, equals the committed table in every row.
 ECO 1
 -----
 
-ECO 1's part was not completed, so this run does not show ECO 1's database
-equal to r20's. The first attempt was stopped at 07:26, in its second router
+The first two attempts at ECO 1's part did not complete. The first attempt was stopped at 07:26, in its second router
 run, by a waiting script meant to stop the run after ECO 1's round: it matched
 the command line that make prints at the start of the recipe instead of the
 start of ECO 1's sign-off. The second attempt, started at 08:31 in the same build
 folder and marked as the first process for the kernel to kill on lack of
 memory, was killed at 08:50 (router at 13.3 GB) while the grade's ECO stage
 routed beside it. Both ended before
-``build/eco1/eco1.odb`` was written. A third attempt started at 09:21 in the
-same build folder, beside the grade's views only; it was in its sixth router
-run, with the same two held nets joined as in r20, when the work was landed,
-so its result is not recorded here. Release 1.2's database, from which the
+``build/eco1/eco1.odb`` was written. A third attempt, ``make eco1-synth eco1-layout`` in the same
+build folder from 09:21 to 10:24 beside the grade's views only, completed.
+It repeated r20's six router runs with the same two held nets joining, and
+ECO 1's database ``build/eco1/eco1.odb`` equals r20's byte for byte (md5
+1fe259c69c3fedbb2e6b41faa1867015):
+
+.. code-block:: text
+
+   eco1: the router left 0 violations
+   eco1: nets added 10, nets rerouted 48 (2 of them held nets that joined the edit), other wires changed 0
+
+ECO 1's sign-off and own checks were not run again on it. They stand from
+r20 on the same bytes. Release 1.2's database, from which the
 round starts, is byte-equal to r20's, and the round's scripts did not change
 apart from reading the SDC from ``TXBF_SDC_FUNC``.
 

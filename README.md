@@ -27,8 +27,8 @@ among them in both. Every own check passed on both databases, and `make views-re
 and `make views-eco1` built and read back the hand-off views of both (runs/r20). Both
 databases equal r19's byte for byte. After the clock periods moved to one grade setting
 (commit 9a5807b), `make signoff` from an empty build folder rebuilt release 1.2's database
-byte-equal to r20's and signed it off again (run r21); its ECO 1 part did not complete, so
-ECO 1's database has not been shown equal to r20's since that change. Figures below are
+byte-equal to r20's and signed it off again, and ECO 1's round, run again in its own
+command after two stopped attempts, rebuilt ECO 1's database byte-equal to r20's (run r21). Figures below are
 r15's, which r20 repeated in every recorded digit. Paths that touch a macro, power and IR drop rest on the typical-only
 view of `fakeram_256x128` and are estimates.
 
@@ -71,9 +71,9 @@ Open items:
   its views built (runs/r22). At +4.0 ps of
   setup the ECO stage's 5 ps margin makes it resize one cell and rebuild every signal
   wire, a full detailed routing run of 31 GB.
-* After commit 9a5807b, ECO 1's database has not been rebuilt and compared with r20's:
-  one attempt was stopped by a faulty waiting script and one killed for lack of memory
-  (runs/r21).
+* After commit 9a5807b, `make signoff` did not run as one command: its ECO 1 part was
+  stopped twice and ECO 1's round was run again on its own; ECO 1's sign-off was not run
+  again on its byte-equal database (runs/r21).
 * Hold at SS on the grade's routed database is +6.1 ps, against +22.7 ps for release
   1.2, on the scan input `scan_in[7]` into chain 7 (`u_axi/s_axi_rdata[26]`); not looked into.
 * CI took 22 minutes (r21, beside another run), over the 20-minute aim; the two
