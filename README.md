@@ -77,7 +77,8 @@ Open items:
 * Hold at SS on the grade's routed database is +6.1 ps, against +22.7 ps for release
   1.2, on the scan input `scan_in[7]` into chain 7 (`u_axi/s_axi_rdata[26]`); not looked into.
 * CI took 22 minutes (r21, beside another run), over the 20-minute aim; the two
-  function lanes with mutants are the longest.
+  function lanes with mutants are the longest (own row `ci_minutes` in `signoff/pending`).
+  The grade's unbuilt release database is own row `grade_1125mhz`.
 
 * The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
   less than in r14. Balancing `axi_clk` against its crossing flip-flops moved the target
