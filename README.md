@@ -76,9 +76,9 @@ Open items:
   again on its byte-equal database (runs/r21).
 * Hold at SS on the grade's routed database is +6.1 ps, against +22.7 ps for release
   1.2, on the scan input `scan_in[7]` into chain 7 (`u_axi/s_axi_rdata[26]`); not looked into.
-* CI took 22 minutes (r21, beside another run), over the 20-minute aim; the two
-  function lanes with mutants are the longest (own row `ci_minutes` in `signoff/pending`).
-  The grade's unbuilt release database is own row `grade_1125mhz`.
+* The grade's unbuilt release database is own row `grade_1125mhz` in `signoff/pending`.
+  CI took 22 minutes at d422930 beside another run, and 17.4 minutes (1,043 s) alone at
+  2d11840, within the 20-minute aim.
 
 * The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
   less than in r14. Balancing `axi_clk` against its crossing flip-flops moved the target
@@ -148,7 +148,7 @@ a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the 1.125 GHz grade's bench at 888.9 ps, the bench at every L, the four-state reset check, every own check on its bad input, and the flow of the block and of the grade through global placement with the placed-database checks and `signoff run --early`; 23 steps, 22 minutes in r21 beside another run |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the 1.125 GHz grade's bench at 888.9 ps, the bench at every L, the four-state reset check, every own check on its bad input, and the flow of the block and of the grade through global placement with the placed-database checks and `signoff run --early`; 23 steps, 17.4 minutes alone at 2d11840 |
 | `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; 3 h 51 min in r20 (release 1.2 to its GDS 95 minutes at 8 threads a stage, its sign-off and checks 33, ECO 1's round 61 at 4 threads, its sign-off and checks 43), peak 31 GB |
 | `make release` | `make signoff` with `--release` in place of `--record` for both configurations, then `make views` |
 | `make views` | `make views-release`, then `make views-eco1`, about 35 minutes each at 4 threads |
