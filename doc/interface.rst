@@ -18,7 +18,8 @@ Ports
 
 Every input is captured by a register at the port, and every output comes
 straight from a register. A transfer takes place at a rising edge of the
-port's clock where its valid and ready are both high.
+port's clock where its valid and ready are both high. A source may lower
+``tone_valid`` or ``fb_valid``, or change the data, before a transfer.
 
 .. table::
 
@@ -272,7 +273,7 @@ Feedback status
    [0] the ingest is between a header and the report's last beat
    [1] a checked report is held in staging, from the edge after its last beat transfers until the store takes its last entry write
    [2] the decoder works on the held report
-   [3] the held report waits because the owner is not DECODER or a change away from DECODER is pending
+   [3] the held report waits to start, because the owner is not DECODER or a change away from DECODER is pending (low while [2] is high)
    === ===============================================================================================
 
 The ingest may still be writing the report's last records to staging for a
@@ -347,10 +348,10 @@ held is handed over at once, even if its write arrives in the next cycle.
    ========== ========================================================================================================================================================================================================================================
    OKAY (0)   the access was served
    SLVERR (2) ``s_axi_wstrb`` is not 4'b1111, a write to a read-only register, ``OWNER_CTRL`` = 3, ``Nss`` 5 to 7, a ``CSD_SHIFT`` or ``RU_MAP`` write under MAPPER, a ``STORE_DATA`` access under another owner, or an access cut off by a core reset
-   DECERR (3) the address is not in the register map
+   DECERR (3) the address is not in the register map, whatever the strobes
    ========== ========================================================================================================================================================================================================================================
 
-A refused write changes nothing. A refused read returns data 0. A write is
+A refused write changes nothing. A read answered with SLVERR or DECERR returns data 0. A write is
 acknowledged once the core has performed it. For ``OWNER_CTRL`` this means the
 request is recorded, not that the change has taken effect, and firmware polls
 ``OWNER_STATUS`` for that.
@@ -452,8 +453,8 @@ clock.
    ============== ================================================================================================
    Edge           Seen at the ports
    ============== ================================================================================================
-   E + 3          first edge of normal operation in the core, after which ``tone_ready`` and ``fb_ready`` may rise
-   E + 4          first edge at which a tone or a feedback beat can transfer
+   E + 3          first edge of normal operation in the core, after which ``tone_ready`` and ``fb_ready`` rise
+   E + 4          first edge at which a tone or a feedback beat transfers if offered
    E + 3 or E + 4 the first ``axi_clk`` edge after ``E + 2``, after which the AXI readies may rise
    ============== ================================================================================================
 
@@ -464,8 +465,8 @@ clock.
    ===== ========================================================================================================================
    A + 1 last edge at which AW, W or AR can transfer
    A + 2 the front end takes its reset values (a pending B or R response can still complete at this edge and is dropped after it)
-   F + 2 first edge of normal operation, after which the readies may rise
-   F + 3 first edge at which AW, W or AR can transfer
+   F + 2 first edge of normal operation, after which the readies rise unless a core reset still holds them low
+   F + 3 first edge at which AW, W or AR transfers if offered
    ===== ========================================================================================================================
 
 Reset mid-transfer, by port

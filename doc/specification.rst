@@ -582,7 +582,9 @@ Latency is counted from the edge at which a tone transfers at ``tone_*`` to the
 edge at which its samples transfer at ``chain_*``, with ``chain_ready`` high.
 Edge 0 is the input transfer, at which the input register takes the tone. At
 ``L`` = 4 the latency is exactly 13 edges, which the MAC's transmit timeline
-budgets, and there is no spare edge.
+budgets, and there is no spare edge. A tone that transfers at an edge at which
+the pipeline does not advance, the edge at which a refused sample leaves, takes
+one edge more.
 
 .. list-table::
    :header-rows: 1
