@@ -22,13 +22,19 @@ puts "eco: [txbf_lvt_clock_network {core_clk axi_clk}] clock network cells swapp
 remove_fillers
 
 # SIGN-OFF VIEW
-# The constraints are read as sign-off reads them, with scan enable held low, on the extracted parasitics at both corners.
+# The constraints are read as sign-off reads them, with scan enable held low, on the extracted parasitics at both
+# corners. The flow's make sets TXBF_SCAN_FREE for every step, which leaves scan enable free, so it is dropped first.
+unset -nocomplain ::env(TXBF_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(TXBF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(TXBF_SPEF_SLOW)
 read_spef -corner fast $::env(TXBF_SPEF_FAST)
 puts "eco: before the round"
+foreach corner {slow fast} label {SS FF} {
+  puts [format "eco: before the round, %s setup %.1f ps, hold %.1f ps" $label \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
