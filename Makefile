@@ -3,8 +3,9 @@ NUM_CORES = 8
 
 # SPEED GRADE
 # GRADE sets the clock periods in ps, the design file, the build folder and the sign-off configuration, which every
-# stage and check below takes from here. Release 1.3 is the default. GRADE=1125mhz is the 1.125 GHz grade of release
-# 1.3's function, built from ECO 1's patched copy of the RTL in a build folder of its own, with release 1.2's pins.
+# stage and check below takes from here. The default builds release 1.2 from the frozen RTL, whose database gives the
+# pins, pin order and outline that later builds keep. GRADE=eco2 builds release 1.4 from ECO 2's patched copy of the
+# RTL, laid out anew with release 1.2's pins. GRADE=1125mhz is the 1.125 GHz grade of the same patched copy.
 GRADE ?= release
 ifeq ($(GRADE),release)
 CORE_PERIOD = 941
@@ -18,6 +19,19 @@ GRADE_SUFFIX =
 GRADE_SOURCES =
 PIN_TABLE =
 GRADE_FLOW =
+else ifeq ($(GRADE),eco2)
+CORE_PERIOD = 941
+AXI_PERIOD = 1882
+DESIGN_JSON = eco/eco2/design.json
+BUILD = build/txbf_eco2
+SIGNOFF_CONFIG = signoff/txbf_eco2.toml
+SIGNOFF_NAME = txbf-eco2
+LIMITS = signoff/txbf.limits.toml
+GRADE_SUFFIX = _eco2
+GRADE_SOURCES = grade-sources
+PIN_TABLE = constraints/pins_release_1_2.tsv
+GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl \
+  PRE_IO_PLACEMENT_TCL=
 else ifeq ($(GRADE),1125mhz)
 CORE_PERIOD = 888.9
 AXI_PERIOD = 1777.8
@@ -77,7 +91,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/resize.tcl flow/port_cells.tcl flow/scan_enabl
 SDC = $(SDC_FUNC) $(SDC_SHIFT)
 
 
-.PHONY: all synth floorplan place cts groute route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-eco1 ci-placed check-floorplan check-placed \
+.PHONY: all synth floorplan place cts groute route final eco eco-trial views signoff signoff-6-final release ci ci-summary ci-function ci-bench ci-flow ci-placed check-floorplan check-placed \
         check-floorplan-bad check-floorplan-pins-bad pin-table signoff-fn signoff-early bench-every-l outline eco clean
 
 all: place
@@ -102,9 +116,31 @@ $(STAMPS)/synth.sha: $(STAMPS)/yosys.sha FORCE
 	  cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth'
 
-# The grade's RTL is ECO 1's patched copy, made in the grade's build folder.
+# PATCHED COPY
+# Release 1.4 and the 1.125 GHz grade are built from a copy of rtl/ and tb/ in their build folders, with the patches
+# of ECO 1 and then those of ECO 2 applied, so that the frozen files keep rebuilding release 1.2. A patch that no
+# longer applies exactly stops the target, because fuzz is not allowed. Lanes that run side by side may ask for the
+# same copy, so it is patched aside under a lock and replaces the copy only when its content differs.
+ECO1_PATCHES = eco/eco1/txbf_regs.patch eco/eco1/txbf_tb.patch
+ECO2_PATCHES = eco/eco2/txbf_seq.patch eco/eco2/txbf_regs.patch eco/eco2/txbf_tb.patch
+SOURCES_COPY = $(BUILD)
+
 grade-sources:
-	$(MAKE) --no-print-directory eco1-sources ECO1_COPY=$(BUILD)
+	mkdir -p $(SOURCES_COPY)
+	flock $(SOURCES_COPY)/sources.lock bash -c '\
+	  rm -rf $(SOURCES_COPY)/sources.new && mkdir -p $(SOURCES_COPY)/sources.new && \
+	  cp -r rtl tb $(SOURCES_COPY)/sources.new/ && \
+	  for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCES_COPY)/sources.new < $$patch || exit 1; \
+	  done && \
+	  if diff -r $(SOURCES_COPY)/sources.new/rtl $(SOURCES_COPY)/rtl > /dev/null 2>&1 && \
+	     diff -r $(SOURCES_COPY)/sources.new/tb $(SOURCES_COPY)/tb > /dev/null 2>&1; then \
+	    echo "grade-sources: $(SOURCES_COPY) holds the patched copy"; \
+	  else \
+	    rm -rf $(SOURCES_COPY)/rtl $(SOURCES_COPY)/tb && \
+	    mv $(SOURCES_COPY)/sources.new/rtl $(SOURCES_COPY)/sources.new/tb $(SOURCES_COPY)/; \
+	  fi && \
+	  rm -rf $(SOURCES_COPY)/sources.new'
 
 outline: synth
 	TXBF_ROOT=$(CURDIR) TXBF_DB=$(RESULTS)/1_synth.odb openroad -exit -no_splash -threads $(NUM_CORES) flow/outline.tcl
@@ -216,14 +252,15 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_WORK)) 
 VIEWS_LIBERTY = $(foreach corner,ss tt ff,$(VIEWS)/txbf_$(corner).lib $(VIEWS)/txbf_$(corner)_early.lib)
 VIEWS_SDC = $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc
 
-.PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-eco1 views-lef-pins-bad \
+.PHONY: views-release views-parasitics views-files views-bad views-model-bad views-final views-lef-pins-bad \
   views-1125mhz
 
-# make views builds the hand-off views of release 1.3, ECO 1's database, after those of release 1.2, whose abstract
-# gives the pins that release 1.3 must keep.
-views: eco
-	$(MAKE) --no-print-directory views-release
-	$(MAKE) --no-print-directory views-eco1
+# make views builds the hand-off views of release 1.4 after those of release 1.2, whose abstract gives the pins that
+# release 1.4 must keep.
+views:
+	$(MAKE) --no-print-directory GRADE=release views-release
+	$(MAKE) --no-print-directory GRADE=eco2 views-release
+	$(PYTHON_EXE) flow/views_lef_pins.py build/views/txbf.lef build/views_eco2/txbf.lef
 
 views-release: eco
 	$(MAKE) --no-print-directory views-parasitics
@@ -233,18 +270,6 @@ views-release: eco
 views-final: final
 	$(MAKE) --no-print-directory views-parasitics VIEWS_DATABASE=6_final
 	$(MAKE) --no-print-directory views-files VIEWS_DATABASE=6_final VIEWS_NETLIST=$(RESULTS)/6_final.v
-
-# The views of ECO 1's database (release 1.3) in folders of their own, whose abstract must give the pins of release
-# 1.2's, which make views-release builds.
-VIEWS_ECO1 = build/views_eco1
-views-eco1: eco1-layout
-	@test -f $(VIEWS)/txbf.lef || { echo "FAIL views-eco1: no release abstract $(VIEWS)/txbf.lef, run make views-release"; exit 1; }
-	$(MAKE) --no-print-directory views-parasitics VIEWS_CONFIG=signoff/txbf_eco1.toml VIEWS_VARS= \
-	  VIEWS_PARASITICS=build/views_eco1_parasitics
-	$(MAKE) --no-print-directory views-files VIEWS=$(VIEWS_ECO1) VIEWS_WORK=build/views_eco1_work \
-	  VIEWS_DB=$(ECO1)/eco1.odb VIEWS_GDS=$(ECO1)/eco1.gds VIEWS_NETLIST=$(ECO1)/eco1.v \
-	  VIEWS_PARASITICS=build/views_eco1_parasitics
-	$(PYTHON_EXE) flow/views_lef_pins.py $(VIEWS)/txbf.lef $(VIEWS_ECO1)/txbf.lef
 
 # The 1.125 GHz grade's views in folders of their own, whose abstract must give release 1.2's pins, which make
 # views-release builds
@@ -306,20 +331,16 @@ views-bad:
 	    --lef tests/cases/views_bad.lef --gds $(VIEWS_WORK)/bad/txbf.gds --work $(VIEWS_WORK)/bad
 
 # The sign-off run, then the project's own checks of what it does not measure.
-# make signoff builds through the ECO stage and judges the release database (release 1.2), then builds ECO 1 on it
-# and judges the ECO's database with its own configuration (release 1.3). make signoff-6-final judges the flow's
-# routed database before the ECO stage. Each runs the own checks on the database that sign-off judged, with that
-# run's SPEF. Each whole run adds its figures to runs/signoff.csv.
+# make signoff builds release 1.2's database through its ECO stage, since release 1.4's frozen pins and outline are
+# judged against it, then builds release 1.4 through its own ECO stage, judges its release database and runs the own
+# checks on it with that run's SPEF. make signoff-6-final judges the flow's routed database before the ECO stage.
+# Each whole run adds its figures to runs/signoff.csv.
 SIGNOFF_RECORD = --record
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
-signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-synth eco1-layout || exit 1; \
-	signoff run signoff/txbf_eco1.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	exit $$status
+signoff:
+	$(MAKE) --no-print-directory GRADE=release eco
+	$(MAKE) --no-print-directory GRADE=eco2 signoff-grade
 
 # The own checks of the ECO stage's database, with the SPEF of its sign-off run
 signoff-checks:
@@ -339,7 +360,7 @@ signoff-grade: eco
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
-# The same two sign-off runs against the release bars, then the hand-off views of both releases
+# The same sign-off run against the release bars, then the hand-off views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--release
 	$(MAKE) --no-print-directory views
@@ -352,15 +373,15 @@ signoff-6-final: final
 	exit $$status
 
 # CHECKS
-signoff-fn:
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --only lock,design,bench,mutants,coverage --out build/ci/signoff_fn
+signoff-fn: $(GRADE_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --only lock,design,bench,mutants,coverage --out build/ci/signoff_fn$(GRADE_SUFFIX)
 
 # The grade's bench at its own period. Mutants and coverage do not depend on the period and stay in ECO 1's lane.
 signoff-bench: $(GRADE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_CORES) --only lock,design,bench --out build/ci/signoff_bench$(GRADE_SUFFIX)
 
-bench-every-l:
-	@if [ -x tests/run_every_l.sh ]; then tests/run_every_l.sh; \
+bench-every-l: $(GRADE_SOURCES)
+	@if [ -x tests/run_every_l.sh ]; then tests/run_every_l.sh $(DESIGN_JSON) build/tb/every_l$(GRADE_SUFFIX); \
 	elif [ -f tests/run_every_l.py ]; then python3 tests/run_every_l.py; \
 	else echo "FAIL: no bench script for every L"; exit 1; fi
 
@@ -410,11 +431,11 @@ check-floorplan-bad:
 CI_STEP = flow/ci_step.sh
 
 # Every CI_STEP line below counts, the placed-database checks of ci-placed and ci-grade-placed included.
-CI_STEP_COUNT = 23
+CI_STEP_COUNT = 22
 
 ci:
 	@rm -rf build/ci/steps
-	@$(MAKE) --no-print-directory -j 6 ci-function ci-bench ci-flow ci-eco1 ci-grade-function ci-grade-flow
+	@$(MAKE) --no-print-directory -j 6 ci-function ci-bench ci-flow ci-grade-function ci-grade-flow
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-summary:
@@ -423,24 +444,21 @@ ci-summary:
 	echo "$$passed passed, $$failed failed, $(CI_STEP_COUNT) expected"; \
 	test $$failed -eq 0 -a $$passed -eq $(CI_STEP_COUNT)
 
+# Release 1.4's function, bench at every L, reset check and flow through global placement with release 1.2's pins
 ci-function:
-	@$(CI_STEP) signoff-fn $(MAKE) --no-print-directory signoff-fn
+	@$(CI_STEP) signoff-fn $(MAKE) --no-print-directory GRADE=eco2 signoff-fn
 
 ci-bench:
-	@$(CI_STEP) bench-every-l $(MAKE) --no-print-directory bench-every-l
-	@$(CI_STEP) check-xreset $(MAKE) --no-print-directory check-xreset
+	@$(CI_STEP) bench-every-l $(MAKE) --no-print-directory GRADE=eco2 bench-every-l
+	@$(CI_STEP) check-xreset $(MAKE) --no-print-directory GRADE=eco2 check-xreset
 	@$(CI_STEP) checks-bad $(MAKE) --no-print-directory -k checks-bad
-
-# The function checks of ECO 1's own configuration, on the patched copy
-ci-eco1:
-	@$(CI_STEP) eco1-signoff-fn $(MAKE) --no-print-directory eco1-signoff-fn
 
 ci-flow:
 	@$(CI_STEP) check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad
-	@$(CI_STEP) synth $(MAKE) --no-print-directory synth
-	@$(CI_STEP) floorplan --after synth $(MAKE) --no-print-directory floorplan
-	@$(CI_STEP) place --after floorplan $(MAKE) --no-print-directory place
-	@$(MAKE) --no-print-directory -j 4 ci-placed
+	@$(CI_STEP) synth $(MAKE) --no-print-directory GRADE=eco2 synth
+	@$(CI_STEP) floorplan --after synth $(MAKE) --no-print-directory GRADE=eco2 floorplan
+	@$(CI_STEP) place --after floorplan $(MAKE) --no-print-directory GRADE=eco2 place
+	@$(MAKE) --no-print-directory GRADE=eco2 -j 4 ci-placed
 
 ci-placed: ci-check-placed-func ci-check-placed-shift ci-signoff-early ci-check-floorplan ci-check-vt-share
 
@@ -466,7 +484,6 @@ ci-grade-%:
 	@$(CI_STEP) grade-$* --after grade-place $(MAKE) --no-print-directory GRADE=1125mhz $*
 
 include checks/checks.mk
-include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -514,6 +531,8 @@ picture:
 MODEL_OUT ?= build/model
 MODEL_VECTORS ?= tests/cases
 MODEL_TREE = $(MODEL_OUT)/tree
+# The release vectors, then those of ECO 1's and ECO 2's bench cases
+VECTOR_GENERATORS = gen_vectors.py gen_eco1_vectors.py gen_eco2_vectors.py
 
 .PHONY: picture model model-bad
 
@@ -522,8 +541,10 @@ model:
 	python3 model/txbf_model.py float-check
 	rm -rf $(MODEL_TREE) && mkdir -p $(MODEL_TREE)/tests/cases
 	ln -s $(CURDIR)/model $(MODEL_TREE)/model
-	ln -s $(CURDIR)/tests/cases/gen_vectors.py $(MODEL_TREE)/tests/cases/gen_vectors.py
-	python3 $(MODEL_TREE)/tests/cases/gen_vectors.py
+	for generator in $(VECTOR_GENERATORS); do \
+	  ln -s $(CURDIR)/tests/cases/$$generator $(MODEL_TREE)/tests/cases/$$generator && \
+	  python3 $(MODEL_TREE)/tests/cases/$$generator || exit 1; \
+	done
 	python3 model/gen_csd_table.py $(MODEL_OUT)/txbf_csd_table.sv
 	python3 model/gen_decoder_table.py $(MODEL_OUT)/txbf_decoder_table.sv
 	@status=0; count=0; \
@@ -536,7 +557,7 @@ model:
 	done; \
 	for vector in $(MODEL_VECTORS)/*.hex; do \
 	  name=$$(basename $$vector); \
-	  if head -1 $$vector | grep -q '^// Generated by tests/cases/gen_vectors.py' && [ ! -f $(MODEL_TREE)/tests/cases/$$name ]; then \
+	  if head -1 $$vector | grep -q '^// Generated by tests/cases/gen_' && [ ! -f $(MODEL_TREE)/tests/cases/$$name ]; then \
 	    echo "FAIL model: $$name is no longer generated"; status=1; fi; \
 	done; \
 	for table in txbf_csd_table txbf_decoder_table; do \

@@ -26,7 +26,7 @@ checks: check-xreset check-scan-shift check-clock-tree check-vt-share check-benc
 checks-bad: check-xreset-bad check-scan-shift-bad check-clock-tree-bad check-vt-share-bad check-bench-figures-bad views-model-bad views-lef-pins-bad
 
 # FOUR-STATE RESET
-check-xreset:
+check-xreset: $(GRADE_SOURCES)
 	FLOW_HOME=$(FLOW_HOME) python3 checks/xreset.py --design $(XRESET_DESIGN) --out $(CHECKS_OUT)/xreset
 
 check-xreset-bad:

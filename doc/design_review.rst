@@ -110,10 +110,10 @@ not claim that any of them has passed.
      - Port registers sit on ungated branches near the mean arrival.
      - sign-off clocks check, skew script
    * - S1
-     - The plan's offset ``(k - S(r)) >> 2`` counts groups from each RU's start, while a report counts them from -1012 and 12. Tones -982 and -981 of RU 1 are in report group 7 but got offsets 0 and 1, and -985 (group 6) shared offset 0 with -982. No choice of base let a decoded report steer every tone with its own group, and the clamp steered offsets 6 to 8 with group 5.
+     - The plan's offset ``(k - S(r)) >> 2`` counts groups from each RU's start, while a report numbers them on its subcarrier list. Tones -982 and -981 of RU 1 are in report group 7 but got offsets 0 and 1, and -985 (group 6) shared offset 0 with -982. No choice of base let a decoded report steer every tone with its own group, and the clamp steered offsets 6 to 8 with group 5.
      - serious
-     - The store is addressed on the report's four-tone grid, ``e = (B(r) + G(k) - G(S(r))) mod 512``, with no clamp.
-     - ``+test=ru_map``, ``+test=codebooks``, ``+test=report_load``
+     - The store is addressed on the report's four-tone grid, ``e = (B(r) + G(k) - G(S(r))) mod 512``, with no clamp, where ``G(k)`` is the place of the tone's group on the report's subcarrier list (specification, section Entry rule).
+     - ``+test=ru_map``, ``+test=codebooks``, ``+test=report_load``, ``+test=axi +then=report_grid``
    * - S2
      - After a core reset between two reports, the rule of dropping beats through the next ``fb_last`` discarded the whole next report, although it arrived complete.
      - serious
@@ -240,7 +240,7 @@ path on ``scan_en``.
 Store capacity limitation
 =========================
 
-With the report-grid entry rule the 74 RUs of HE160 touch 556 report groups in
+With the report-grid entry rule the 74 RUs of HE160 touch 554 report groups in
 all, more than the 512 store entries. When every 26-tone RU is steered by a
 precoder of its own, neighbouring RUs therefore share the entry of the group on
 their boundary. The one to three tones of a shared group that belong to one RU

@@ -14,10 +14,10 @@ place, connect, time and test the block.
 Hand-off views
 ==============
 
-``make views`` writes the views of release 1.3, ECO 1's database
-(``build/eco1/eco1.odb``), into ``build/views_eco1``, after those of release
-1.2 (``build/txbf/release.odb``) in ``build/views``, whose abstract gives the
-pins that release 1.3 must keep. Each part runs sign-off's own extraction into
+``make views`` writes the views of release 1.4 (``build/txbf_eco2/release.odb``)
+into ``build/views_eco2``, after those of release 1.2
+(``build/txbf/release.odb``) in ``build/views``, whose abstract gives the pins
+that release 1.4 must keep. Each part runs sign-off's own extraction into
 a folder of its own, which later sign-off runs leave alone. Both sets hold the
 files below.
 
@@ -420,6 +420,10 @@ The model and its vectors are described in the reference model document
   writes every vector again and compares it with ``tests/cases``.
 * ``python3 model/txbf_model.py tone DATA K ENTRY`` gives the ``chain_data`` of
   one tone, and ``decode`` the store word of one staging record.
+* The model and the vectors number the report groups on the report's
+  subcarrier list, as ``CONFIG`` version 3 does (specification, section Entry
+  rule). Firmware that uses a decoded full-band report at base 0 writes
+  ``B(r) = G(S(r))`` with that rule in every row.
 * The vectors of each bench run are ``tests/cases/NAME_KIND.hex``, with the
   feedback beats, the register script, the tones and the expected chain
   samples, as given in that document's section Vectors. An SoC test of one

@@ -226,12 +226,12 @@ are ignored on writes. An address not in the table gives DECERR.
    Address     Name                           Access Reset      Fields
    =========== ============================== ====== ========== =====================================================================================================================
    0x0000      ``ID``                         RO     0x54584246 [31:0] block identifier
-   0x0004      ``CONFIG``                     RO     0x01000004 [3:0] ``L``, [31:24] version (1, or 2 after ECO 1 with reset value 0x02000004)
+   0x0004      ``CONFIG``                     RO     0x01000004 [3:0] ``L``, [31:24] version (1, 2 after ECO 1 with reset value 0x02000004, 3 after ECO 2 with reset value 0x03000004)
    0x0010      ``OWNER_CTRL``                 RW     0x00000000 [1:0] requested owner (0 MAPPER, 1 DECODER, 2 HOST)
    0x0014      ``OWNER_STATUS``               RO     0x00000100 [1:0] current owner, [4] change pending, [8] pipeline empty, [9] decoder busy
    0x0020      ``FB_STATUS``                  RO     0x00000000 [0] in report, [1] report held, [2] decoding, [3] waiting for DECODER, [6:4] last error code, [31:16] last header tag
    0x0024      ``FB_EVENTS``                  RW1C   0x00000000 [0] report decoded, [1] report dropped
-   0x0028      ``FB_COUNT``                   RO     0x00000000 [15:0] reports decoded, [31:16] reports dropped (each wraps in version 1 and saturates in version 2)
+   0x0028      ``FB_COUNT``                   RO     0x00000000 [15:0] reports decoded, [31:16] reports dropped (each wraps in version 1 and saturates from version 2)
    0x0030 + 4c ``CSD_SHIFT[c]``, c = 0 to 3   RW     0x00000000 [10:0] cyclic shift ``n_c`` in samples, modulo 2048
    0x0040      ``STORE_ENTRY``                RW     0x00000000 [8:0] window entry
    0x0080 + 4w ``STORE_DATA[w]``, w = 0 to 11 RW     0x00000000 [31:0] entry bits ``[32w+31 : 32w]``
@@ -289,9 +289,9 @@ every header, including one that fails its checks. ``FB_EVENTS`` [0] is set
 when a report's last group has been written and [1] when a report is dropped.
 A write of 1 clears an event bit. An event that occurs in the same cycle as the
 write that clears it stays set. In version 1 the two counts in ``FB_COUNT`` wrap
-from 65535 to 0. In version 2 (ECO 1) each count stops at 65535 and holds it
+from 65535 to 0. From version 2 (ECO 1) each count stops at 65535 and holds it
 until a core reset clears both, so firmware reads them as totals since the last
-core reset, and 65535 means 65535 reports or more. A read of ``FB_COUNT`` in
+core reset, and 65535 means 65535 reports or more. A read of ``FB_COUNT`` from
 version 2 returns both counts as they stood before the edge at which the core
 performs the read, so a report counted at that edge shows from the next read.
 

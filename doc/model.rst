@@ -166,7 +166,7 @@ number of words, and holds one word in hex per line.
      - ten users' reports over all 74 RUs with every codebook and Nc 1 to 4, the RU map and CSD shifts 0, 2016, 1984 and 1952 written as HOST, then the 2,048 tone indices -1024 to 1023 in one pass
    * - ``report_load``
      - fb, script, tones, chain
-     - one 512-group (7,9) report with Nc = 4, and RU bases chosen so that one tone per group of every RU reads all 512 entries (556 tones)
+     - one 512-group (7,9) report with Nc = 4, and RU bases chosen so that one tone per group of every RU reads all 512 entries (554 tones)
    * - ``stalls``
      - fb, script, tones, chain
      - a 24-group (5,7) report, Nss 1 to 4 across the RUs, 192 random tones
@@ -194,6 +194,9 @@ number of words, and holds one word in hex per line.
    * - ``axi``
      - script
      - the register map, unmapped and read-only addresses, partial strobes, RU map and CSD limits, window writes that wrap the entry pointer
+   * - ``report_grid``
+     - fb, script, tones, chain
+     - written by ``tests/cases/gen_eco2_vectors.py`` for ECO 2's bench: one 500-group (7,9) report at base 0 with Nc = 4, each RU base set to the place on the report's subcarrier list of the group that holds its start tone, CSD shifts 0, and one tone at each of the 500 subcarriers of that list, each expected with its own group's matrix
 
 How the bench uses them
 =======================

@@ -227,17 +227,23 @@ Entry rule
 ----------
 
 The store is addressed on the four-tone grid of the beamforming report, so that
-a decoded report can be used without rearranging it. The report group of a
-used tone is
+a decoded report can be used without rearranging it. At Ng = 4 an HE160 report
+carries a matrix for the subcarriers -1012:4:-516, -508:4:-12, 12:4:508 and
+516:4:1012 (IEEE Std 802.11ax-2021, section HE Compressed Beamforming Report
+field), and report group ``g`` is the g-th subcarrier of this list. Neither
+80 MHz segment has a group at its centre. A used tone belongs to the group of
+the last listed subcarrier at or below it, so its report group is
 
 .. math::
 
    G(k) = \begin{cases}
-   (k + 1012) \gg 2 & k < 0 \\
-   251 + ((k - 12) \gg 2) & k > 0
+   (k + 1012) \gg 2 & k < -512 \\
+   ((k + 1012) \gg 2) - 1 & -512 \le k < 0 \\
+   250 + ((k - 12) \gg 2) & 0 < k < 512 \\
+   249 + ((k - 12) \gg 2) & k \ge 512
    \end{cases}
 
-which runs from 0 to 501. Each RU map row ``r`` holds a 9-bit base ``B(r)`` and
+which runs from 0 to 499. Each RU map row ``r`` holds a 9-bit base ``B(r)`` and
 a 3-bit stream count ``Nss(r)`` from 0 to 4. Tone ``k`` in RU ``r`` reads entry
 
 .. math::
@@ -245,7 +251,7 @@ a 3-bit stream count ``Nss(r)`` from 0 to 4. Tone ``k`` in RU ``r`` reads entry
    e = (B(r) + G(k) - G(S(r))) \ \mathrm{mod}\ 512
 
 with no clamp. For every used tone the group offset ``G(k) - G(S(r))`` is at
-most 8, so the sequencer carries it in 4 bits and the store adds it to the
+most 7, so the sequencer carries it in 4 bits and the store adds it to the
 base. A full-band SU report decoded at base 0 is used by setting
 ``B(r) = G(S(r))`` in every row. An RU that is steered by its own precoder
 gets its own base, and its entries hold the groups that its tones touch.
@@ -257,12 +263,12 @@ produces zero output until firmware has written the RU map.
 Store capacity
 --------------
 
-A 26-tone RU touches seven to nine report groups. The 74 RUs touch 556 groups
+A 26-tone RU touches seven or eight report groups. The 74 RUs touch 554 groups
 in all, more than the 512 entries. When every RU has a precoder of its own,
 neighbouring RUs must therefore share the entry of their boundary group, and
 the one to three tones of that group that belong to one RU are steered with
 the neighbour's matrix. This is a limitation of the 512-entry store. A decoded
-full-band report is not affected, since its 502 groups are shared by all RUs.
+full-band report is not affected, since its 500 groups are shared by all RUs.
 
 
 Store entry layout
@@ -1623,6 +1629,44 @@ sign-off (runs, r19) the figures are the same: setup +10.05 ps at SS, hold
 judged it against the release bars with the same figures (release 1.3).
 
 
+ECO 2: report groups on the subcarrier list
+===========================================
+
+ECO 2 changes the function of release 1.3 in the group count of the sequencer
+and in the version, and nowhere else. ``report_group`` in ``txbf_seq``, which
+gives the group of each tone and of each RU's start tone, numbers the groups
+on the report's subcarrier list as section Entry rule gives. Release 1.3
+counted one group at the centre of each 80 MHz segment, which no report
+carries, so a full-band report decoded at base 0 steered 375 of its 500
+subcarriers with the matrix of a later subcarrier. ``CONFIG`` [31:24] reads
+version 3, and its reset value becomes 0x03000004 at ``L`` = 4. Firmware that
+sets the RU bases from ``G(S(r))`` takes the rule of the version that it
+reads. Ports, pins, port budgets and every other register stay as in release
+1.3.
+
+The patches in ``eco/eco2`` apply after those of ECO 1 to the copy of the
+frozen RTL and bench, which the build of ``GRADE=eco2`` makes in
+``build/txbf_eco2``. ``eco/eco2/design.json`` describes that copy, and
+``signoff/txbf_eco2.toml`` is its sign-off configuration with the same locked
+limits. Release 1.4 is laid out anew from the copy with the flow settings of
+release 1.2 and its pin table, so placement, clock tree and cells are its own.
+Its ``[frozen]`` table keeps ports, pins, pin order and outline against
+``build/txbf/release.odb``. The patched RTL carries ECO 1's function, so ECO
+1's netlist change is not part of the build.
+
+The patched bench adds one case, ``report_grid``, and every run checks
+version 3 in ``CONFIG``. Sign-off allows twelve bench runs, so the case runs
+after the ``axi`` case in one run (``+test=axi +then=report_grid``), which
+applies a core reset and an AXI reset between them and starts the second case
+from the bench state of a new run. The case loads one full-band report (500
+groups, ``Nc`` = 4, codebook (7,9), each group with angles of its own), sets
+``B(r) = G(S(r))`` and ``Nss(r)`` = 4 in every row with every CSD shift at 0,
+and sends one tone at each of the 500 subcarriers of the list. Its expected
+chain samples come from the subcarrier list itself, each tone with the matrix
+of its own group. On release 1.3's RTL the run fails at tone -508, the first
+of the eight tones of the two RUs that cross -512 and 512.
+
+
 References
 ==========
 
@@ -1640,8 +1684,8 @@ References
 ===============
 
 The 1.125 GHz grade is a faster speed grade of the same block. Its function is
-exactly that of release 1.3, the frozen RTL with the patch of ECO 1, and its
-RTL does not change. The outline (264.384 x 165.24 um) and all pins are those
+exactly that of release 1.4, the frozen RTL with the patches of ECO 1 and
+ECO 2, and its RTL does not change. The outline (264.384 x 165.24 um) and all pins are those
 of release 1.2, placed from release 1.2's pin table. ``core_clk`` runs at
 1.125 GHz (888.9 ps) and ``axi_clk`` at 562.5 MHz (1,777.8 ps). ``axi_clk`` is
 still the divide-by-two of the same source with its rising edges aligned, and

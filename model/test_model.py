@@ -266,9 +266,35 @@ class Sequencer(unittest.TestCase):
         self.assertEqual(model.tone_group(-1012), 0)
         self.assertEqual(model.tone_group(-1009), 0)
         self.assertEqual(model.tone_group(-1008), 1)
-        self.assertEqual(model.tone_group(-12), 250)
-        self.assertEqual(model.tone_group(12), 251)
-        self.assertEqual(model.tone_group(1012), 501)
+        self.assertEqual(model.tone_group(-516), 124)
+        self.assertEqual(model.tone_group(-509), 124)
+        self.assertEqual(model.tone_group(-508), 125)
+        self.assertEqual(model.tone_group(-12), 249)
+        self.assertEqual(model.tone_group(12), 250)
+        self.assertEqual(model.tone_group(508), 374)
+        self.assertEqual(model.tone_group(515), 374)
+        self.assertEqual(model.tone_group(516), 375)
+        self.assertEqual(model.tone_group(1012), 499)
+
+    # IEEE Std 802.11ax-2021, HE Compressed Beamforming Report field: at Ng = 4 an 80 MHz report carries
+    # -500:4:-4 and 4:4:500, and a 160 MHz report that list of each segment shifted by -512 and +512.
+    def test_groups_follow_report_list(self):
+        segment = list(range(-500, -3, 4)) + list(range(4, 501, 4))
+        subcarriers = [k - 512 for k in segment] + [k + 512 for k in segment]
+        self.assertEqual(len(subcarriers), 500)
+        for group, k in enumerate(subcarriers):
+            for tone in range(k, k + 4):
+                if model.is_used_tone(tone):
+                    self.assertEqual(model.tone_group(tone), group, tone)
+
+    def test_groups_per_ru(self):
+        ends = list(model.RU_START[1:]) + [model.USED_TONE_MAX + 1]
+        touched = 0
+        for start, end in zip(model.RU_START, ends):
+            groups = {model.tone_group(k) for k in range(start, end) if model.is_used_tone(k)}
+            self.assertLessEqual(max(groups) - model.tone_group(start), 7)
+            touched += len(groups)
+        self.assertEqual(touched, 554)
 
     def test_start_tones(self):
         self.assertEqual(model.RU_COUNT, 74)

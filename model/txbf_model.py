@@ -548,13 +548,18 @@ def is_used_tone(k):
     return USED_TONE_MIN <= abs(k) <= USED_TONE_MAX
 
 
-# four-tone group G(k)
+# four-tone group G(k): the place of the tone's group on the subcarrier list of an HE160 report at Ng = 4,
+# -1012:4:-516, -508:4:-12, 12:4:508 and 516:4:1012 (specification, section Entry rule)
 def tone_group(k):
     if not is_used_tone(k):
         raise ValueError(f"tone {k} is unused")
-    if k < 0:
+    if k < -512:
         return (k + 1012) >> 2
-    return 251 + ((k - 12) >> 2)
+    if k < 0:
+        return ((k + 1012) >> 2) - 1
+    if k < 512:
+        return 250 + ((k - 12) >> 2)
+    return 249 + ((k - 12) >> 2)
 
 
 # RU lookup

@@ -2,15 +2,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb/every_l
+design=${1:-design.json}
+out=${2:-build/tb/every_l}
 mkdir -p "$out"
 status=0
 
 # SOURCES
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-bench=$(python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))') || exit 1
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
+export design
+files=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ["design"]))["files"]))') || exit 1
+bench=$(python3 -c 'import json, os; b = json.load(open(os.environ["design"]))["bench"]; print(" ".join(b["files"]))') || exit 1
+mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["design"]))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ["design"]))["clocks"][0]["period_ns"])') || exit 1
 top_file=$(grep -l '^module txbf ' $files | head -1)
 if [ -z "$top_file" ]; then
   echo "FAIL: no file holds module txbf"

@@ -34,7 +34,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=report_load", "+test=stalls +seed=1", "+test=codebooks",
                  "+test=ru_map", "+test=host_store", "+test=owner", "+test=bad_reports",
-                 "+test=core_reset", "+test=axi_reset", "+test=axi", "+test=fb_saturate"]
+                 "+test=core_reset", "+test=axi_reset", "+test=axi +then=report_grid", "+test=fb_saturate"]
   },
 
   "spec": "doc/specification.rst",
