@@ -66,8 +66,10 @@ Before the target passes, it reads every view back:
   of flat timing at every port, the late models' clock to output against the
   latest arrival and the early models' against the earliest.
 
-Release 1.3 is ECO 1's database of run r20, whose views were built and
-checked as described in runs/r20_release_1_3.rst. Release 1.2 is the release
+Release 1.4's views of run r23 were built and checked as described in
+runs/r23_release_1_4.rst. Release 1.3 is ECO 1's database of run r20, whose
+views were built and checked as described in runs/r20_release_1_3.rst.
+Release 1.2 is the release
 database of run r15, written by ``make signoff``, and its views were built
 and checked as described in runs/r15_release_1_2.rst. Release 1.1 was the release database of run r14
 (runs/r14_leaf_balance.rst). Release 1.0, the routed database of run r11
@@ -433,17 +435,14 @@ The model and its vectors are described in the reference model document
 Status
 ======
 
-Release 1.3 is signed off. It is ECO 1 (saturating feedback counts, version 2
-in ``CONFIG``) on release 1.2, which changes no port, pin or port budget. In
-run r20, ``make signoff`` with ``--release`` built both databases from an
-empty build folder at commit 2c793c3 and judged each against the release
-bars: SIGNOFF PASS with 29 checks for release 1.2 and 30 for ECO 1's database,
-``frozen`` against release 1.2 among them, and the project's own checks passed
-on both (runs/r20_release_1_3.rst). Skew of ``core_clk`` is 51.5 ps at SS over
-its flip-flops and macro clock pins, within the 60 ps aim of the
-specification. The README's status section gives the figures against each
-target and the open items. Releases 1.1 (r14) and 1.2 (r15) were also signed
-off, and release 1.3 replaces them. Release 1.0, the routed database of r11,
-was not signed off. The views of release 1.3 come from ``make views`` into
-``build/views_eco1``, which also checks that the abstract gives release 1.2's
+Release 1.4 (ECO 2: report groups on the report's subcarrier list, version 3
+in ``CONFIG``) is laid out anew with release 1.2's ports, pins and outline,
+which ``frozen`` confirms, and is not signed off yet: in run r23 its sign-off
+passed 28 checks and failed ``clocks`` on the clock pin slew at TT, 60.745 ps
+against 60 ps on five register clock pins (runs/r23_release_1_4.rst). The
+README's status section gives the figures against each target and the open
+items. Release 1.3 (r20), release 1.2 (r15) and release 1.1 (r14) were signed
+off and are built at commit ca84851. Release 1.0, the routed database of r11,
+was not signed off. The views of release 1.4 come from ``make views`` into
+``build/views_eco2``, which also checks that the abstract gives release 1.2's
 pins. Views handed over before commit 94946f9 have no early models.

@@ -907,8 +907,8 @@ the limit of 60 ps. After the tree, on each leaf with a register clock pin over
 half the farthest one move to a ``BUFx4`` LVT buffer of their own at their
 centroid. The buffer is fed from the branch that feeds the leaf's driver, so
 the moved registers keep the leaf's arrival. A leaf without such a far group
-gets its driver one size up. The ECO stage repeats the step on the extracted
-parasitics at 75 ps.
+gets its driver one size up. The ECO stage does not repeat the step, because
+in r11 the split rebuilt two clock branch nets that span the block.
 
 The tree builder also adds dummy loads (``CKINVDC`` inverters) to balance
 branches, and placement put one buffer on the ``core_clk`` port net. Both
@@ -926,7 +926,8 @@ after it has balanced them, so r10's tree reached 100.4 ps at SS and
 itself once the far leaves are split: every leaf whose registers arrive on
 average more than 40 ps (``TXBF_CLOCK_WINDOW``) ahead of the tree's late end
 on placement estimates at SS gets one more buffer stage, a twin of its
-driver, in front of its registers, and the arrivals are read again, for up
+driver placed where the driver stands, in front of its registers, and the
+arrivals are read again, for up
 to four rounds. Only the registers and the tree builder's dummy loads move
 behind the new stage. The ``axi_clk`` tree is then delayed again to its new
 target.

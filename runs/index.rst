@@ -265,6 +265,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,625
      - 11,788
+   * - `r23_release_1_4 <r23_release_1_4.rst>`__
+     - 5aba4a0
+     - release 1.4 (ECO 2, new layout with release 1.2's pins) through its ECO stage; sign-off 28 passed, clocks failed (clock pin slew 60.745 ps at TT); release 1.2 rebuilt byte-equal
+     - +28.3 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +21.9 at SS, +4.0 at FF
+     - 0
+     - 0
+     - 87,262
+     - 11,764
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

@@ -10,105 +10,102 @@ two stage the report, six hold 512 steering entries.
 
 ![Cells of each unit and the SRAM macros of txbf](runs/images/layout.png)
 
-The release database of run r15, drawn by `make picture`: the cells of each unit in its
+Release 1.4's database of run r23, drawn by `make picture`: the cells of each unit in its
 own colour, the macro row along the south edge as four facing pairs, staging at the west.
 Die 264.384 x 165.24 um.
 
 ## Status
 
-Release 1.3 is declared and **signed off**. It is ECO 1 (saturating feedback counts,
-version 2 in `CONFIG`) on release 1.2, the database `build/eco1/eco1.odb` of run r20:
-`make signoff SIGNOFF_RECORD=--release`, the sign-off half of `make release`, built both
-from an empty build folder at commit 2c793c3 as one command and judged each against the
-release bars. Release 1.2 (`signoff/txbf.toml --release`) gave SIGNOFF PASS with 29
-checks passed, and ECO 1's database (`signoff/txbf_eco1.toml --release`, with `frozen`
-against release 1.2) gave SIGNOFF PASS with 30 checks passed, the recorded figures
-among them in both. Every own check passed on both databases, and `make views-release`
-and `make views-eco1` built and read back the hand-off views of both (runs/r20). Both
-databases equal r19's byte for byte. After the clock periods moved to one grade setting
-(commit 9a5807b), `make signoff` from an empty build folder rebuilt release 1.2's database
-byte-equal to r20's and signed it off again, and ECO 1's round, run again in its own
-command after two stopped attempts, rebuilt ECO 1's database byte-equal to r20's (run r21). Figures below are
-r15's, which r20 repeated in every recorded digit. Paths that touch a macro, power and IR drop rest on the typical-only
-view of `fakeram_256x128` and are estimates.
+Release 1.4 (ECO 2, report groups on the 802.11ax subcarrier list, version 3 in `CONFIG`)
+is built and judged but **not signed off**. `make signoff` from an empty build folder at
+commit 5aba4a0 (run r23) built release 1.2's database, then release 1.4 through its ECO
+stage, and `signoff run signoff/txbf_eco2.toml --record` on `build/txbf_eco2/release.odb`
+ended in SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, whose clock pin slew
+at TT reads 60.745 ps against the limit of 60 ps on 5 of 7,733 register clock pins. That
+item is listed in `signoff/pending` (so the verdict now reads SIGNOFF OPEN), and the run
+against the release bars (`--release`) has not been made. Figures below are r23's
+sign-off of release 1.4. Paths that touch a macro, power and IR drop rest on the
+typical-only view of `fakeram_256x128` and are estimates.
 
-| Target (specification) | Measured, r15 |
+| Target (specification) | Measured, r23 |
 | --- | --- |
-| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | +10.0 ps at SS (`u_axi/req_addr[6]` to `u_regs/ru_read[9]`), +211.7 ps at TT, +273.3 ps at FF |
-| Hold at SS and FF, 8 ps uncertainty | +22.7 ps at SS, +15.1 ps at TT, +5.6 ps at FF |
+| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | +28.3 ps at SS (`u_axi/req_wdata[18]` to `u_regs/host_wdata[316]`), +237.7 ps at TT, +268.0 ps at FF |
+| Hold at SS and FF, 8 ps uncertainty | +21.9 ps at SS, +12.2 ps at TT, +4.0 ps at FF (`u_regs/host_wdata[262]` to `u_store/g_channel[2].held_write_data[6]`) |
 | Scan shift 100 MHz | setup +5.39 ns at SS; hold as above |
-| DRC, LVS, antennas | DRC 0 (37,600 markers in rules that stock blocks also break), LVS clean, antennas: the kit has none |
-| Slew 320 ps; clock pin slew at TT 60 ps | met at every corner; clock pins 48.0 ps |
-| Static IR drop 3% per rail | 0.85% on VDD (5.98 mV), 0.82% on VSS (5.73 mV), estimate |
-| Outline 1.6:1, utilization 56% | die 264.384 x 165.24 um (1.600:1), 55.3% |
-| SLVT at most 25% of cells | 0.9% of 87,171 cells; flip-flops and clock buffers LVT |
-| core_clk skew, aim 60 ps (specification, section Clock trees) | 51.4 ps at SS and 41.1 ps at FF with the macro clock pins, 48.2 ps over the flip-flops alone |
+| DRC, LVS, antennas | DRC 0 (37,805 markers in rules that stock blocks also break), LVS clean, antennas: the kit has none |
+| Slew 320 ps; clock pin slew at TT 60 ps | **clock pins 60.745 ps, 5 pins over (open)**; data slew met |
+| Static IR drop 3% per rail | 0.80% (5.60 mV), estimate |
+| Outline 1.6:1, utilization 56% | die 264.384 x 165.24 um (1.600:1), 55.4%; ports, pins, pin order and outline equal release 1.2's (`frozen`) |
+| SLVT at most 25% of cells | 0.7% of 87,262 cells; flip-flops and 2,210 clock buffers LVT |
+| core_clk skew, aim 60 ps (specification, section Clock trees) | 50.9 ps at SS and 36.9 ps at FF over the core_clk flip-flops and the 8 macro clock pins (make check-clock-tree, sign-off SPEF); release 1.2 51.4 and 41.1 ps |
 | Tone rate at L = 4, at least 265 Mtones/s | 265.7 Mtones/s (RTL and gate simulation) |
 | Latency at most 13 cycles | 13 cycles |
 | 512-group report load under 10 us | 8.46 us |
-| Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 and 20 of 20 mutants caught |
-| Power (workload bench) | 60.34 mW at TT, estimate |
+| Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 mutants caught, control draw passed |
+| Power (workload bench) | 60.12 mW at TT, estimate |
 
-ECO 1's layout script adds 10 cells, moves none, holds every other wire and routes the
-changed nets in six router runs, each in an OpenROAD session of its own; 48 nets were
-rerouted and no other wire changed (picture: runs/images/eco1_layout.png). Its views
-give release 1.2's 429 pins. Against release 1.2 (r20's sign-off, estimates where a path
-touches a macro):
+ECO 2 numbers the report groups on the subcarrier list of an HE160 report at Ng = 4
+(IEEE Std 802.11ax-2021, section HE Compressed Beamforming Report field): G(k) runs from
+0 to 499, with no group at the centre of either 80 MHz segment, and `CONFIG` reads
+version 3. Release 1.3 counted 502 groups, so a full-band report used as the specification
+then said steered 375 of its 500 subcarriers with a later subcarrier's matrix. The
+function is the frozen RTL with the patches of ECO 1 and ECO 2 (`eco/eco1`, `eco/eco2`),
+built in `build/txbf_eco2` and laid out anew with release 1.2's flow settings and pin
+table (`constraints/pins_release_1_2.tsv`); `frozen` keeps ports, pins, pin order and
+outline against release 1.2's database. The new bench case `report_grid` (after `axi` in
+one run, since sign-off allows twelve runs) fails on release 1.3's RTL at tone -508 and
+passes on release 1.4's.
 
-| Figure | Release 1.2 | ECO 1 |
-| --- | --- | --- |
-| Setup at SS / TT / FF | +10.0 / +211.7 / +273.3 ps | +10.05 / +211.8 / +273.3 ps |
-| Hold at SS / TT / FF | +22.7 / +15.1 / +5.6 ps | +23.2 / +15.0 / +5.6 ps |
-| frozen (ports, pins, pin order, outline, clock tree, placement) | start | 0 changes each |
-| DRC, LVS | 0, clean | 0, clean |
-| IR drop VDD, power at TT | 0.85%, 60.34 mW | 0.85%, 60.34 mW |
-| Cells added, removed, moved; nets rerouted (plan) | | 10, 0, 0; 48 (46) |
+Releases 1.3 (run r20) and 1.2 (run r15) were signed off and stay buildable at commit
+ca84851, with their benches and vectors; release 1.4 replaces them. At HEAD `make
+signoff` still builds release 1.2's database, the reference of `frozen`, and r23 rebuilt it
+byte-equal to r20's (md5 ef1a608d). ECO 1's layout round (`eco/eco1/eco1.tcl`,
+`eco/eco1.mk`, `signoff/txbf_eco1.toml`) is not part of the build or of CI any more,
+since release 1.4's RTL carries ECO 1's function; it runs at commit ca84851.
+
+The release ECO round now reads the functional constraints with `scan_en` held low, as
+sign-off does. On release 1.2's routed database it printed setup +10.0 ps at SS and hold
++22.7 ps at SS and +5.6 ps at FF before the round, which are sign-off's figures for that
+database, changed no cell, and release 1.2's database came out byte-equal (runs/r23).
 
 Open items:
 
-* The 1.125 GHz grade's ECO stage, release database, sign-off against the release bars
-  and the views of that database are not built; its routed database is signed off and
-  its views built (runs/r22). At +4.0 ps of
-  setup the ECO stage's 5 ps margin makes it resize one cell and rebuild every signal
-  wire, a full detailed routing run of 31 GB.
-* After commit 9a5807b, `make signoff` did not run as one command: its ECO 1 part was
-  stopped twice and ECO 1's round was run again on its own; ECO 1's sign-off was not run
-  again on its byte-equal database (runs/r21).
-* Hold at SS on the grade's routed database is +6.1 ps, against +22.7 ps for release
-  1.2, on the scan input `scan_in[7]` into chain 7 (`u_axi/s_axi_rdata[26]`); not looked into.
-* The grade's unbuilt release database is own row `grade_1125mhz` in `signoff/pending`.
-  CI took 22 minutes at d422930 beside another run, and 17.4 minutes (1,043 s) alone at
-  2d11840, within the 20-minute aim.
-
-* The worst setup path, from `axi_clk` into `core_clk`, meets timing by 10.0 ps, 6.1 ps
-  less than in r14. Balancing `axi_clk` against its crossing flip-flops moved the target
-  by 5 ps, less than the routed trees moved (runs/r15).
-* Hold repair after global routing added 154 buffers, 16 more than in r14; with the
-  4,436 of the tree step (r14 4,437) the release database holds 4,590 (r14 4,575),
-  counted at every level of the hierarchy (runs/r15).
-* The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold. The
-  models handed over before commit 94946f9 held only the latest clock-to-output arrival,
-  which at FF lies 5.7 to 14.6 ps after the earliest on ECO 1's database (same transition,
-  10 fF), so hold at the SoC read from them was that much optimistic.
-* Three mutants survive and three are set aside; the specification (section Mutants)
-  argues each, and no better test has been written for them.
-* The ECO round's path that changes cells ran once (r16, `make eco-trial` on r14's routed
-  database): 16 cells resized, the block routed again with 0 violations, setup +16.1 to
-  +33.1 ps. Its sign-off passed every check but `record`, which compares a trial with
-  release 1.2's recorded figures.
-* ECO 1 rerouted 48 nets against the 46 of its size plan: two held nets beside the edit
-  (`host_rdata[12]`, `u_regs/_1918_`) joined it where the router could not keep them clear
-  of the new wires. Three approaches missed the plan (runs/r17 to r19), and r20 repeated
-  48 (own row `eco1_nets_rerouted` in `signoff/pending`).
-* `rtl` on ECO 1's database proves 24,750 of 24,752 compare points; two bits of the CSD
-  phase (`u_csd.phase[0][10]`, `u_csd.phase[2][10]`) rest on 20,000 random cycles.
-* The ECO bench gained five cases for the register-logic survivors of the `txbf_regs`
-  draws, and every draw of `make eco1-mutants-regs` now passes both bars; 21 survivors are
-  left, argued in the specification (section ECO 1).
+* Release 1.4's clock pin slew at TT is 60.745 ps on 5 pins of `u_seq/tone_samples`
+  (limit 60 ps; own row `txbf-eco2:clocks:slew/*`). The leaf balance of the tree step puts
+  its extra stage, `clock_delay_buf_162` (BUFx12), where the leaf's driver stands, 10 to
+  32 um east of its 22 registers, so the new stage drives the whole leaf wire. Placing each
+  such stage at its registers' centroid is the fix; it changes the tree step of every
+  build and has not been run. Release 1.2's own databases (r15 to r23) read 48.0 ps.
+* Release 1.4's sign-off against the release bars (`--release`) and `make release` have not
+  run.
+* The release ECO round still routes every signal wire again for any change: in r23 one
+  hold buffer (FF hold +2.5 ps under the round's 3 ps margin, at a staging macro's
+  `we_in`) cost a full detailed routing run of 50 minutes.
+* ECO 2 was laid out by a new run rather than as an ECO on release 1.3's database, which
+  could have carried its logic change (runs/r23 gives the reasons).
+* The 1.125 GHz grade's figures (r22) come from release 1.3's function; the grade has not
+  been laid out with ECO 2, and its release database is not built (own row
+  `grade_1125mhz`).
+* `report_grid` sends only the 500 listed subcarriers; the other tones of each group,
+  including -512 to -509 and 512 to 515, are checked by the other cases against the model.
+  On release 1.3's RTL, with the bases from the list, the case finds 8 wrong tones (those of
+  the two RUs across -512 and 512).
+* In the control draw of r23's function run mutant 94 (the reset term of
+  `u_seq.u_s3_gate` stuck at 0) survived where earlier draws set it aside; it is the case
+  that the specification argues in section Mutants, and no better test has been written.
+  The three survivors of the main draw remain as argued there.
+* CI (.ci/run on a clean clone of 5aba4a0, empty HOME) passed 22 of 22 steps, make ci
+  1,417 s beside release 1.4's detailed routing, over the 20-minute aim; the function lane
+  (mutants) sets the time.
+* Hold buffers after global routing: 163 in release 1.4 and 154 in release 1.2, against
+  138 in r14 (own row `hold_buffers`).
+* The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
+  handed over before commit 94946f9 held only the latest clock-to-output arrival.
+* ECO 1's size plan (release 1.3) was missed by two nets (own row `eco1_nets_rerouted`).
 
 ## 1.125 GHz grade
 
-The 1.125 GHz grade is release 1.3's function (ECO 1's patched copy of the frozen RTL)
+The 1.125 GHz grade is release 1.4's function (the patched copy of ECO 1 and ECO 2)
 closed at `core_clk` 888.9 ps and `axi_clk` 1,777.8 ps in the same outline and with
 every pin of release 1.2, placed fixed from `constraints/pins_release_1_2.tsv`. Its
 limits are `signoff/txbf_1125mhz.limits.toml`, its configuration
@@ -121,7 +118,8 @@ release 1.3 with no setting changed) gave SIGNOFF PASS with 29 checks passed, `f
 passed on it. Its hand-off views (`make GRADE=1125mhz views-final`) read back within 0.8 ps
 of flat timing, and their abstract gives release 1.2's 429 pins. The grade's ECO stage,
 its release database, its sign-off against the release bars and the views of that
-database are not built yet (runs/r22).
+database are not built yet (runs/r22). Run r22 built the grade from release 1.3's function,
+before ECO 2; the grade has not been laid out again with ECO 2's patch.
 
 | Figure (sign-off, r22; estimates where a path touches a macro) | Release 1.2 at 941 ps | Grade at 888.9 ps, routed |
 | --- | --- | --- |
@@ -144,26 +142,26 @@ the macro row of release 1.2.
 The project needs the installed OpenROAD flow scripts (`$FLOW_HOME`) with the ASAP7
 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python
 module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off. Only
-a run of `signoff run signoff/txbf.toml` that ends in SIGNOFF PASS counts as signed off.
+a run of `signoff run signoff/txbf_eco2.toml` (release 1.4) that ends in SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of the block and of ECO 1's patched copy, the 1.125 GHz grade's bench at 888.9 ps, the bench at every L, the four-state reset check, every own check on its bad input, and the flow of the block and of the grade through global placement with the placed-database checks and `signoff run --early`; 23 steps, 17.4 minutes alone at 2d11840 |
-| `make signoff` | the block from a clean checkout to the release database (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), then `signoff run signoff/txbf.toml --record` on it and the own checks; then ECO 1 on that database (`eco/eco1/eco1.tcl`), `signoff run signoff/txbf_eco1.toml --record` and the own checks on the ECO database; 3 h 51 min in r20 (release 1.2 to its GDS 95 minutes at 8 threads a stage, its sign-off and checks 33, ECO 1's round 61 at 4 threads, its sign-off and checks 43), peak 31 GB |
-| `make release` | `make signoff` with `--release` in place of `--record` for both configurations, then `make views` |
-| `make views` | `make views-release`, then `make views-eco1`, about 35 minutes each at 4 threads |
-| `make views-release` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of release 1.2's database in `build/views`, each read back |
-| `make views-eco1` | the same views of ECO 1's database (release 1.3) in `build/views_eco1`, whose abstract must give release 1.2's pins |
-| `make signoff-1125mhz` | release 1.2's database first (the start that `frozen` compares with), then the 1.125 GHz grade from synthesis through its own ECO stage, `signoff run signoff/txbf_1125mhz.toml --record` and the own checks |
-| `make views-1125mhz` | the grade's hand-off views in `build/views_1125mhz`, read back, whose abstract must give release 1.2's pins (needs `make views-release`) |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of release 1.4, the 1.125 GHz grade's bench at 888.9 ps, release 1.4's bench at every L, the four-state reset check, every own check on its bad input, and the flow of release 1.4 and of the grade through global placement with the placed-database checks and `signoff run --early`; 22 steps |
+| `make signoff` | release 1.2's database from a clean checkout (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), the start that `frozen` compares with; then release 1.4 the same way from the patched copy with release 1.2's pins, `signoff run signoff/txbf_eco2.toml --record` on its release database and the own checks |
+| `make release` | `make signoff` with `--release` in place of `--record`, then `make views` |
+| `make views` | the hand-off views of release 1.2 (`build/views`) and of release 1.4 (`build/views_eco2`), each read back, and release 1.4's abstract checked against release 1.2's pins; about 35 minutes each at 4 threads |
+| `make views-release` | GDS, LEF, netlist with its scan description, SDC, SPEF and Liberty at SS, TT and FF of the release database of `GRADE`, each read back |
+| `make signoff-1125mhz` | release 1.2's database first, then the 1.125 GHz grade from synthesis through its own ECO stage, `signoff run signoff/txbf_1125mhz.toml --record` and the own checks |
+| `make views-1125mhz` | the grade's hand-off views in `build/views_1125mhz`, read back, whose abstract must give release 1.2's pins (needs release 1.2's views) |
 | `make signoff-6-final` | the same judgement of the flow's routed database before the ECO stage |
 | `make eco-trial` | the ECO round on a database where it must change cells, in folders of its own |
 
 Each stage saves its database under
 `build/txbf/` and reruns only when the content of its inputs changes; the thread count is
 part of each stage's command, so giving make another `NUM_CORES` rebuilds every stage.
-`GRADE=1125mhz` gives any target the grade's periods, design file, build folder and
-sign-off configuration. Smaller targets: `make synth`, `floorplan`, `place`, `cts`,
+Without `GRADE` a target builds release 1.2. `GRADE=eco2` gives any target release 1.4's
+design file, build folder (`build/txbf_eco2`) and sign-off configuration, and
+`GRADE=1125mhz` the grade's, with its periods. Smaller targets: `make synth`, `floorplan`, `place`, `cts`,
 `groute` (global routing alone, to judge a change), `route`, `final`, `eco`,
 `checks`, `report-slack`, `report-hold`, `report-ports`, `check-fanout`, `picture` and
 `model` (doc/model.rst).
@@ -174,10 +172,10 @@ sign-off configuration. Smaller targets: `make synth`, `floorplan`, `place`, `ct
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file, frozen as of commit 06eadd7 |
 | `sim/`, `model/` | behavioural SRAM model; the bit-exact Python reference model |
-| `tb/`, `tests/` | self-checking bench, its vectors and the run at every L |
+| `tb/`, `tests/` | self-checking bench (frozen; ECO 1 and ECO 2 patch it), its vectors and the run at every L |
 | `constraints/`, `flow/` | SDC by mode; flow settings and Tcl for pins, macros, power grid, scan, clocks and ECO |
 | `checks/` | own checks: four-state reset, scan shift, clock tree, Vt share, bench figures |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
-| `eco/` | ECO 1 patches, layout script and make rules |
+| `eco/` | the patches of ECO 1 and ECO 2 and release 1.4's design file; ECO 1's layout script and make rules, which run at ca84851 |
 | `doc/` | specification, interface, integration notes, model notes, design review |
 | `runs/` | run table, run records, layout picture |
