@@ -192,7 +192,22 @@ Own checks
    FLOORPLAN CHECK PASS (0 failed)
    PASS fanout_depth: scan_en reaches 7762 pins through up to 5 buffers in series (limit 8)
 
-@@VIEWS@@
+Views
+-----
+
+``make views-release`` (release 1.2, 00:25) and ``make GRADE=eco2
+views-release`` (release 1.4, 02:48 to 03:25), at 4 threads, then
+``flow/views_lef_pins.py`` on the two abstracts:
+
+.. code-block:: text
+
+   PASS views_model_check: setup, hold and late and early clock to output of the models within 0.9 ps of flat timing at every port (ss, tt, ff), see build/views_eco2/txbf_model_check.rst
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_ss_early.lib, txbf_tt.lib, txbf_tt_early.lib, txbf_ff.lib, txbf_ff_early.lib, txbf_func.sdc, txbf_shift.sdc)
+   PASS views_lef_pins: 429 pins with 499 shapes, size 264.384 BY 165.24, equal in build/views_eco2/txbf.lef and build/views/txbf.lef
+
+Release 1.2's views passed the same checks (within 1.0 ps). These are the
+views of a database that is not signed off, because of the clock pin slew
+above.
 
 CI
 --

@@ -71,13 +71,15 @@ database, changed no cell, and release 1.2's database came out byte-equal (runs/
 Open items:
 
 * Release 1.4's clock pin slew at TT is 60.745 ps on 5 pins of `u_seq/tone_samples`
-  (limit 60 ps; own row `txbf-eco2:clocks:slew/*`). The leaf balance of the tree step puts
+  (limit 60 ps; listed as `txbf-eco2:clocks:slew/*` in `signoff/pending`). The leaf balance of the tree step puts
   its extra stage, `clock_delay_buf_162` (BUFx12), where the leaf's driver stands, 10 to
   32 um east of its 22 registers, so the new stage drives the whole leaf wire. Placing each
   such stage at its registers' centroid is the fix; it changes the tree step of every
-  build and has not been run. Release 1.2's own databases (r15 to r23) read 48.0 ps.
+  build and has not been run. Release 1.2's database read 48.0 ps (r15, repeated in r20 and r21).
 * Release 1.4's sign-off against the release bars (`--release`) and `make release` have not
-  run.
+  run. Its hand-off views (`make GRADE=eco2 views-release`, r23) read back within 0.9 ps of
+  flat timing and give release 1.2's 429 pins, but they are views of a database that is not
+  signed off.
 * The release ECO round still routes every signal wire again for any change: in r23 one
   hold buffer (FF hold +2.5 ps under the round's 3 ps margin, at a staging macro's
   `we_in`) cost a full detailed routing run of 50 minutes.
