@@ -215,7 +215,9 @@ CI
 ``.ci/run`` on a clean clone of 5aba4a0 with an empty HOME, beside release
 1.4's detailed routing: 22 passed, 0 failed, 22 expected, make ci 1,417 s. The
 function lane (mutants and coverage of release 1.4) set the time, and the
-bench at every L took 1,194 s, since ECO 1's ``fb_saturate`` runs at each L.
+bench at every L took 1,194 s, since ECO 1's ``fb_saturate`` runs at each L. Run again alone on a clean
+clone of 334116e (documents and run records changed since): 22 of 22, make ci
+1,198 s.
 
 Not done
 --------

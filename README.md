@@ -96,9 +96,9 @@ Open items:
   `u_seq.u_s3_gate` stuck at 0) survived where earlier draws set it aside; it is the case
   that the specification argues in section Mutants, and no better test has been written.
   The three survivors of the main draw remain as argued there.
-* CI (.ci/run on a clean clone of 5aba4a0, empty HOME) passed 22 of 22 steps, make ci
-  1,417 s beside release 1.4's detailed routing, over the 20-minute aim; the function lane
-  (mutants) sets the time.
+* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps: make ci 1,417 s at
+  5aba4a0 beside release 1.4's detailed routing, and 1,198 s at 334116e alone, just within
+  the 20-minute aim; the function lane (mutants) sets the time.
 * Hold buffers after global routing: 163 in release 1.4 and 154 in release 1.2, against
   138 in r14 (own row `hold_buffers`).
 * The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
@@ -148,7 +148,7 @@ a run of `signoff run signoff/txbf_eco2.toml` (release 1.4) that ends in SIGNOFF
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of release 1.4, the 1.125 GHz grade's bench at 888.9 ps, release 1.4's bench at every L, the four-state reset check, every own check on its bad input, and the flow of release 1.4 and of the grade through global placement with the placed-database checks and `signoff run --early`; 22 steps |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of release 1.4, the 1.125 GHz grade's bench at 888.9 ps, release 1.4's bench at every L, the four-state reset check, every own check on its bad input, and the flow of release 1.4 and of the grade through global placement with the placed-database checks and `signoff run --early`; 22 steps, 1,198 s alone at 334116e |
 | `make signoff` | release 1.2's database from a clean checkout (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), the start that `frozen` compares with; then release 1.4 the same way from the patched copy with release 1.2's pins, `signoff run signoff/txbf_eco2.toml --record` on its release database and the own checks |
 | `make release` | `make signoff` with `--release` in place of `--record`, then `make views` |
 | `make views` | the hand-off views of release 1.2 (`build/views`) and of release 1.4 (`build/views_eco2`), each read back, and release 1.4's abstract checked against release 1.2's pins; about 35 minutes each at 4 threads |
