@@ -19,6 +19,7 @@ GRADE_SUFFIX =
 GRADE_SOURCES =
 PIN_TABLE =
 GRADE_FLOW =
+CTS_FLOW =
 else ifeq ($(GRADE),eco2)
 CORE_PERIOD = 941
 AXI_PERIOD = 1882
@@ -32,6 +33,7 @@ GRADE_SOURCES = grade-sources
 PIN_TABLE = constraints/pins_release_1_2.tsv
 GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl \
   PRE_IO_PLACEMENT_TCL=
+CTS_FLOW = TXBF_LEAF_STAGE_AT=loads
 else ifeq ($(GRADE),1125mhz)
 CORE_PERIOD = 888.9
 AXI_PERIOD = 1777.8
@@ -47,6 +49,7 @@ GRADE_SOURCES = grade-sources
 PIN_TABLE = constraints/pins_release_1_2.tsv
 GRADE_FLOW = TXBF_PIN_TABLE=$(CURDIR)/$(PIN_TABLE) IO_CONSTRAINTS=$(CURDIR)/flow/pin_table_place.tcl \
   PRE_IO_PLACEMENT_TCL=
+CTS_FLOW = TXBF_LEAF_STAGE_AT=loads
 else
 $(error GRADE is release or 1125mhz, not $(GRADE))
 endif
@@ -166,7 +169,7 @@ cts: $(STAMPS)/cts.sha
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(STAGE) $@ $(RESULTS)/4_cts.odb $< flow/config.mk $(CTS_SCRIPTS) $(SDC) -- \
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	  $(ORFS) $(CTS_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
 # Global routing with its repair alone, to judge a change before detailed routing. The route stage runs it again.
 groute: $(STAMPS)/cts.sha

@@ -926,11 +926,22 @@ after it has balanced them, so r10's tree reached 100.4 ps at SS and
 itself once the far leaves are split: every leaf whose registers arrive on
 average more than 40 ps (``TXBF_CLOCK_WINDOW``) ahead of the tree's late end
 on placement estimates at SS gets one more buffer stage, a twin of its
-driver placed where the driver stands, in front of its registers, and the
-arrivals are read again, for up
+driver, in front of its registers, and the arrivals are read again, for up
 to four rounds. Only the registers and the tree builder's dummy loads move
 behind the new stage. The ``axi_clk`` tree is then delayed again to its new
 target.
+
+Where the stage stands is set by ``TXBF_LEAF_STAGE_AT``. Release 1.2 leaves it
+unset, so its one stage stands where the leaf's driver stands and drives the
+whole leaf wire, and its database rebuilds as it was signed off. Release 1.4
+and the 1.125 GHz grade set it to ``loads``. The leaf's registers are then
+grouped by single linkage at 25 um, each dummy load joins the nearest group,
+and each group gets a stage of its own at its centroid. Each stage then drives
+only short wires, and the leaf's driver drives the wire to it. A stage at the
+driver broke the clock slew limit of 60 ps at TT on five ``u_seq/tone_samples``
+registers in release 1.4's first layout (runs/r23), and one stage at the
+centroid of a leaf whose registers stand in two groups 100 um apart read
+63.8 ps at SS on placement estimates at the far group (runs/r24).
 
 The macro clock pins count in the skew as well. In r14 the leaf balance read
 only flip-flops, and the macros of store slices 0 and 1 arrived up to

@@ -213,6 +213,107 @@ proc txbf_percentile {values fraction} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
 }
 
+# Delay stages of a leaf, as a list of {x y loads}. With TXBF_LEAF_STAGE_AT set to loads (release 1.4 and the
+# 1.125 GHz grade), the registers are grouped by single linkage at 25 um, each dummy load joins the nearest group, and
+# every group gets a stage of its own at its centroid, so that no stage drives the wire between two far groups. Unset,
+# one stage takes every load and stands where the leaf's driver stands, as release 1.2's database was built.
+proc txbf_leaf_stages {driver loads master} {
+  set at ""
+  if {[info exists ::env(TXBF_LEAF_STAGE_AT)]} {
+    set at $::env(TXBF_LEAF_STAGE_AT)
+  }
+  if {$at eq ""} {
+    return [list [list {*}[[$driver getInst] getLocation] $loads]]
+  }
+  if {$at ne "loads"} {
+    error "clock: TXBF_LEAF_STAGE_AT is loads or unset, not $at"
+  }
+  if {[llength $loads] == 0} {
+    error "clock: a leaf delay stage has no loads"
+  }
+
+  # Load centres
+  set registers {}
+  set dummies {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set point [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $point
+    } else {
+      lappend dummies $point
+    }
+  }
+  if {[llength $registers] == 0} {
+    set registers $dummies
+    set dummies {}
+  }
+
+  # Register groups
+  set limit [txbf_dbu 25.0]
+  set count [llength $registers]
+  set group [lrepeat $count -1]
+  set groups 0
+  for {set seed 0} {$seed < $count} {incr seed} {
+    if {[lindex $group $seed] >= 0} {
+      continue
+    }
+    lset group $seed $groups
+    set pending [list $seed]
+    while {[llength $pending]} {
+      lassign [lindex $registers [lindex $pending 0]] iterm x y
+      set pending [lrange $pending 1 end]
+      for {set other 0} {$other < $count} {incr other} {
+        lassign [lindex $registers $other] iterm2 x2 y2
+        if {[lindex $group $other] < 0 && abs($x - $x2) + abs($y - $y2) <= $limit} {
+          lset group $other $groups
+          lappend pending $other
+        }
+      }
+    }
+    incr groups
+  }
+  set members [lrepeat $groups {}]
+  set sum_x [lrepeat $groups 0]
+  set sum_y [lrepeat $groups 0]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $registers $index] iterm x y
+    set current [lindex $group $index]
+    lset members $current [concat [lindex $members $current] [list $iterm]]
+    lset sum_x $current [expr {[lindex $sum_x $current] + $x}]
+    lset sum_y $current [expr {[lindex $sum_y $current] + $y}]
+  }
+  set centres {}
+  for {set current 0} {$current < $groups} {incr current} {
+    set size [llength [lindex $members $current]]
+    lappend centres [list [expr {[lindex $sum_x $current] / $size}] [expr {[lindex $sum_y $current] / $size}]]
+  }
+
+  # Dummy loads
+  foreach point $dummies {
+    lassign $point iterm x y
+    set nearest 0
+    set nearest_distance ""
+    for {set current 0} {$current < $groups} {incr current} {
+      lassign [lindex $centres $current] cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $current
+        set nearest_distance $distance
+      }
+    }
+    lset members $nearest [concat [lindex $members $nearest] [list $iterm]]
+  }
+
+  set stages {}
+  for {set current 0} {$current < $groups} {incr current} {
+    lassign [lindex $centres $current] cx cy
+    lappend stages [list [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}] \
+      [lindex $members $current]]
+  }
+  return $stages
+}
+
 proc txbf_balance_leaves {clock window_ps rounds} {
   set block [ord::get_db_block]
   set added 0
@@ -261,27 +362,29 @@ proc txbf_balance_leaves {clock window_ps rounds} {
       if {![string match BUF* [$master getName]]} {
         set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
       }
-      set index 0
-      while {[$block findInst clock_delay_buf_$index] ne "NULL"} {
-        incr index
+      foreach stage [txbf_leaf_stages $driver $loads $master] {
+        lassign $stage x y members
+        set index 0
+        while {[$block findInst clock_delay_buf_$index] ne "NULL"} {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block $master clock_delay_buf_$index]
+        set new_net [odb::dbNet_create $block clock_delay_net_$index]
+        $new_net setSigType CLOCK
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
       }
-      set buffer [odb::dbInst_create $block $master clock_delay_buf_$index]
-      set new_net [odb::dbNet_create $block clock_delay_net_$index]
-      $new_net setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
-      lassign [[$driver getInst] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
       incr delayed
     }
     puts [format "clock: %s balance round %d, registers from %.1f to %.1f ps (0.1%% to 99.9%%), %d leaves under %.1f ps delayed" \
       $clock $round $early_end $late_end $delayed $floor]
-    incr added $delayed
     if {$delayed == 0} {
       break
     }
