@@ -166,6 +166,7 @@ txbf_balance_axi $port $root_x $root_y $routing_shift
 # FAR REGISTERS OF A LEAF
 lassign [txbf_split_far_leaves $::env(TXBF_CLOCK_SLEW)] split upsized
 puts "clock: $split leaves split, $upsized leaf drivers upsized"
+puts "clock: [txbf_centre_leaf_drivers 10.0] leaf drivers moved to their registers"
 estimate_parasitics -placement
 
 # LEAF BALANCE OF core_clk

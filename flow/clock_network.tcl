@@ -213,6 +213,65 @@ proc txbf_percentile {values fraction} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
 }
 
+# LEAF DRIVERS AT THEIR REGISTERS
+# The tree builder places a leaf's buffer on its branch, which can stand far from the registers: in release 1.4 the
+# BUFx12 of a u_seq/s2_clk leaf stood 28 um east of its 22 registers and drove all of that wire. With
+# TXBF_LEAF_STAGE_AT set to loads, every buffer whose loads are two or more registers and dummy loads, and which stands
+# farther than the limit from its registers' centroid, is moved to that centroid, so the branch above drives the wire
+# to it. Unset, nothing moves.
+proc txbf_centre_leaf_drivers {limit_um} {
+  if {![info exists ::env(TXBF_LEAF_STAGE_AT)] || $::env(TXBF_LEAF_STAGE_AT) eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [txbf_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set kind [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $kind]} {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      } elseif {![regexp {^(INV|CKINV)} $kind]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf || $count < 2} {
+      continue
+    }
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+    if {$distance <= [txbf_dbu $limit_um]} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts [format "clock: %s moved %.1f um to the centroid of its %d registers" [$inst getName] [txbf_um $distance] $count]
+    incr moved
+  }
+  return $moved
+}
+
 # Delay stages of a leaf, as a list of {x y loads}. With TXBF_LEAF_STAGE_AT set to loads (release 1.4 and the
 # 1.125 GHz grade), the registers are grouped by single linkage at 25 um, each dummy load joins the nearest group, and
 # every group gets a stage of its own at its centroid, so that no stage drives the wire between two far groups. Unset,
