@@ -437,9 +437,8 @@ Status
 
 Release 1.4 (ECO 2: report groups on the report's subcarrier list, version 3
 in ``CONFIG``) is laid out anew with release 1.2's ports, pins and outline,
-which ``frozen`` confirms, and is not signed off yet: in run r23 its sign-off
-passed 28 checks and failed ``clocks`` on the clock pin slew at TT, 60.745 ps
-against 60 ps on five register clock pins (runs/r23_release_1_4.rst). The
+which ``frozen`` confirms, and is signed off: in run r24 its sign-off against
+the release bars passed 30 checks (runs/r24_leaf_drivers.rst). The
 README's status section gives the figures against each target and the open
 items. Release 1.3 (r20), release 1.2 (r15) and release 1.1 (r14) were signed
 off and are built at commit ca84851. Release 1.0, the routed database of r11,

@@ -941,8 +941,8 @@ only short wires, and the leaf's driver drives the wire to it. With the same
 setting, each buffer whose loads are two or more registers (and dummy loads),
 and which stands more than 10 um from their centroid, is moved to the
 centroid after the far leaves are split and before the balance. The tree
-builder places a leaf's buffer on its branch, and in release 1.4 eight such
-leaves stood 13 to 28 um from their registers. A stage at the
+builder places a leaf's buffer on its branch, and in release 1.4 the step
+moves 55 leaf buffers by 12 to 32 um (runs/r24). A stage at the
 driver broke the clock slew limit of 60 ps at TT on five ``u_seq/tone_samples``
 registers in release 1.4's first layout (runs/r23), and one stage at the
 centroid of a leaf whose registers stand in two groups 100 um apart read

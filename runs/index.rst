@@ -276,6 +276,17 @@ estimates. Every timing figure rests on the typical-only view of
      - 0
      - 87,262
      - 11,764
+   * - `r24_leaf_drivers <r24_leaf_drivers.rst>`__
+     - 593eb26
+     - release 1.4 from the tree step with leaf stages and far leaf drivers at their registers, through its ECO stage; SIGNOFF PASS against the release bars, 30 checks, clock pin slew 43.8 ps; attempt B (da0e818) failed clock pin slew at 61.31 ps
+     - +14.1 (sign-off, extracted)
+     - 0
+     - included in core_clk figures
+     - +25.8 at SS, +6.1 at FF
+     - 0
+     - 0
+     - 87,236
+     - 11,760
    * - `views_model_check <views_model_check.rst>`__
      - 01bacc1
      - hand-off views of r09's routed database, timing models against flat timing

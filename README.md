@@ -10,38 +10,36 @@ two stage the report, six hold 512 steering entries.
 
 ![Cells of each unit and the SRAM macros of txbf](runs/images/layout.png)
 
-Release 1.4's database of run r23, drawn by `make picture`: the cells of each unit in its
+Release 1.4's database of run r24, drawn by `make picture`: the cells of each unit in its
 own colour, the macro row along the south edge as four facing pairs, staging at the west.
 Die 264.384 x 165.24 um.
 
 ## Status
 
 Release 1.4 (ECO 2, report groups on the 802.11ax subcarrier list, version 3 in `CONFIG`)
-is built and judged but **not signed off**. `make signoff` from an empty build folder at
-commit 5aba4a0 (run r23) built release 1.2's database, then release 1.4 through its ECO
-stage, and `signoff run signoff/txbf_eco2.toml --record` on `build/txbf_eco2/release.odb`
-ended in SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, whose clock pin slew
-at TT reads 60.745 ps against the limit of 60 ps on 5 of 7,733 register clock pins. That
-item is listed in `signoff/pending` (so the verdict now reads SIGNOFF OPEN), and the run
-against the release bars (`--release`) has not been made. Figures below are r23's
-sign-off of release 1.4. Paths that touch a macro, power and IR drop rest on the
+is **signed off**. In run r24 (commit 593eb26) its layout was built again from the tree
+step, with the leaf delay stages and the far leaf drivers of the clock tree placed at
+their registers, and `signoff run signoff/txbf_eco2.toml --release -j 8` on
+`build/txbf_eco2/release.odb` gave SIGNOFF PASS with 30 checks passed (not applicable:
+antenna, rebuilt, levels, faults). Every own check passed on the same database. The
+figures below are from that run. Paths that touch a macro, power and IR drop rest on the
 typical-only view of `fakeram_256x128` and are estimates.
 
-| Target (specification) | Measured, r23 |
+| Target (specification) | Measured, r24 |
 | --- | --- |
-| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | +28.3 ps at SS (`u_axi/req_wdata[18]` to `u_regs/host_wdata[316]`), +237.7 ps at TT, +268.0 ps at FF |
-| Hold at SS and FF, 8 ps uncertainty | +21.9 ps at SS, +12.2 ps at TT, +4.0 ps at FF (`u_regs/host_wdata[262]` to `u_store/g_channel[2].held_write_data[6]`) |
+| core_clk 941 ps, setup at SS with 5% OCV, 28 ps uncertainty | +14.1 ps at SS (`u_regs/execute_select[1]` to `u_regs/host_wdata[285]`), +231.2 ps at TT, +260.9 ps at FF |
+| Hold at SS and FF, 8 ps uncertainty | +25.8 ps at SS, +16.8 ps at TT, +6.1 ps at FF (`u_seq/s2_samples[11]` to `u_seq/tone_samples[11]`) |
 | Scan shift 100 MHz | setup +5.39 ns at SS; hold as above |
-| DRC, LVS, antennas | DRC 0 (37,805 markers in rules that stock blocks also break), LVS clean, antennas: the kit has none |
-| Slew 320 ps; clock pin slew at TT 60 ps | **clock pins 60.745 ps, 5 pins over (open)**; data slew met |
+| DRC, LVS, antennas | DRC 0 (38,290 markers in rules that stock blocks also break), LVS clean, antennas: the kit has none |
+| Slew 320 ps; clock pin slew at TT 60 ps | clock pins 43.8 ps at most (`u_seq/tone_number[2]`); data slew met |
 | Static IR drop 3% per rail | 0.80% (5.60 mV), estimate |
 | Outline 1.6:1, utilization 56% | die 264.384 x 165.24 um (1.600:1), 55.4%; ports, pins, pin order and outline equal release 1.2's (`frozen`) |
-| SLVT at most 25% of cells | 0.7% of 87,262 cells; flip-flops and 2,210 clock buffers LVT |
-| core_clk skew, aim 60 ps (specification, section Clock trees) | 50.9 ps at SS and 36.9 ps at FF over the core_clk flip-flops and the 8 macro clock pins (make check-clock-tree, sign-off SPEF); release 1.2 51.4 and 41.1 ps |
+| SLVT at most 25% of cells | 0.8% of 87,236 cells; flip-flops and 2,191 clock buffers LVT |
+| core_clk skew, aim 60 ps (specification, section Clock trees) | 58.4 ps at SS and 43.8 ps at FF over the core_clk flip-flops and the 8 macro clock pins (make check-clock-tree, sign-off SPEF); r23 50.9 and 36.9 ps |
 | Tone rate at L = 4, at least 265 Mtones/s | 265.7 Mtones/s (RTL and gate simulation) |
 | Latency at most 13 cycles | 13 cycles |
 | 512-group report load under 10 us | 8.46 us |
-| Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 mutants caught, control draw passed |
+| Coverage 90%, mutants 85% and 70% | 99.9% of lines, 98.6% of branches; 27 of 30 mutants caught, 20 of 20 in the control draw |
 | Power (workload bench) | 60.12 mW at TT, estimate |
 
 ECO 2 numbers the report groups on the subcarrier list of an HE160 report at Ng = 4
@@ -59,7 +57,9 @@ passes on release 1.4's.
 Releases 1.3 (run r20) and 1.2 (run r15) were signed off and stay buildable at commit
 ca84851, with their benches and vectors; release 1.4 replaces them. At HEAD `make
 signoff` still builds release 1.2's database, the reference of `frozen`, and r23 rebuilt it
-byte-equal to r20's (md5 ef1a608d). ECO 1's layout round (`eco/eco1/eco1.tcl`,
+byte-equal to r20's (md5 ef1a608d). Release 1.2's tree step leaves `TXBF_LEAF_STAGE_AT`
+unset, and in r24 it gave its tree step database byte-equal to r23's; its later stages
+were not run again after the tree step's scripts changed. ECO 1's layout round (`eco/eco1/eco1.tcl`,
 `eco/eco1.mk`, `signoff/txbf_eco1.toml`) is not part of the build or of CI any more,
 since release 1.4's RTL carries ECO 1's function; it runs at commit ca84851.
 
@@ -68,39 +68,45 @@ sign-off does. On release 1.2's routed database it printed setup +10.0 ps at SS 
 +22.7 ps at SS and +5.6 ps at FF before the round, which are sign-off's figures for that
 database, changed no cell, and release 1.2's database came out byte-equal (runs/r23).
 
+Clock tree of release 1.4: the tree step places each leaf delay stage at the centroid of
+its group of registers, and moves each leaf driver that stands more than 10 um from its
+registers to their centroid (`TXBF_LEAF_STAGE_AT=loads`, specification, section Clock
+trees). r23's layout read 60.745 ps of clock pin slew at TT, and a layout with the stages
+alone (r24, attempt B) read 61.31 ps on a tree builder's leaf; r24's release database
+reads 43.8 ps.
+
 Open items:
 
-* Release 1.4's clock pin slew at TT is 60.745 ps on 5 pins of `u_seq/tone_samples`
-  (limit 60 ps; listed as `txbf-eco2:clocks:slew/*` in `signoff/pending`). The leaf balance of the tree step puts
-  its extra stage, `clock_delay_buf_162` (BUFx12), where the leaf's driver stands, 10 to
-  32 um east of its 22 registers, so the new stage drives the whole leaf wire. Placing each
-  such stage at its registers' centroid is the fix; it changes the tree step of every
-  build and has not been run. Release 1.2's database read 48.0 ps (r15, repeated in r20 and r21).
-* Release 1.4's sign-off against the release bars (`--release`) and `make release` have not
-  run. Its hand-off views (`make GRADE=eco2 views-release`, r23) read back within 0.9 ps of
-  flat timing and give release 1.2's 429 pins, but they are views of a database that is not
-  signed off.
-* The release ECO round still routes every signal wire again for any change: in r23 one
-  hold buffer (FF hold +2.5 ps under the round's 3 ps margin, at a staging macro's
-  `we_in`) cost a full detailed routing run of 50 minutes.
+* `make release` has not run as one command. Its parts ran on release 1.4 in r24
+  (`--release` sign-off, own checks, `make GRADE=eco2 views-release`), and release 1.2's
+  stages after the tree step were not rerun.
+* `runs/signoff.csv` holds r24's figures of release 1.4, written by `signoff run
+  signoff/txbf_eco2.toml --record --only lock,design,size,placement,slack,power,routing,bench`
+  after the release run.
+* The release ECO round still routes every signal wire again for any change (in r23 one
+  hold buffer cost 50 minutes of detailed routing; in r24 it changed no cell).
 * ECO 2 was laid out by a new run rather than as an ECO on release 1.3's database, which
   could have carried its logic change (runs/r23 gives the reasons).
 * The 1.125 GHz grade's figures (r22) come from release 1.3's function; the grade has not
-  been laid out with ECO 2, and its release database is not built (own row
-  `grade_1125mhz`).
+  been laid out with ECO 2 or with the new tree step, and its release database is not
+  built (own row `grade_1125mhz`).
 * `report_grid` sends only the 500 listed subcarriers; the other tones of each group,
   including -512 to -509 and 512 to 515, are checked by the other cases against the model.
   On release 1.3's RTL, with the bases from the list, the case finds 8 wrong tones (those of
   the two RUs across -512 and 512).
-* In the control draw of r23's function run mutant 94 (the reset term of
-  `u_seq.u_s3_gate` stuck at 0) survived where earlier draws set it aside; it is the case
-  that the specification argues in section Mutants, and no better test has been written.
-  The three survivors of the main draw remain as argued there.
-* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps: make ci 1,417 s at
-  5aba4a0 beside release 1.4's detailed routing, and 1,198 s at 334116e alone, just within
-  the 20-minute aim; the function lane (mutants) sets the time.
-* Hold buffers after global routing: 163 in release 1.4 and 154 in release 1.2, against
-  138 in r14 (own row `hold_buffers`).
+* Mutant 94 of the control draw (the reset term of `u_seq.u_s3_gate` stuck at 0) survived
+  in r23's function run and was caught in both sign-off runs of r24. It
+  is the case that the specification argues in section Mutants, and no better test has
+  been written. The three survivors of the main draw remain as argued there.
+* In r24 the sign-off of attempt B failed `gatesim` once: the four `fb_saturate` gate
+  simulations gave no verdict within the tool's 20 minutes while a tree step, a routing
+  run and CI shared the machine. They passed in r23 and in r24's release run, with the
+  machine to itself. Sign-off runs need the machine alone.
+* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps at da0e818 in 1,508 s
+  beside detailed routing, over the 20-minute aim; alone it took 1,198 s at 334116e. The
+  function lane (mutants) sets the time.
+* Hold buffers after global routing: 111 in release 1.4 (r24), within the 138 of r14;
+  release 1.2 added 154.
 * The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
   handed over before commit 94946f9 held only the latest clock-to-output arrival.
 * ECO 1's size plan (release 1.3) was missed by two nets (own row `eco1_nets_rerouted`).
