@@ -58,16 +58,16 @@ txbf-eco2,bench_report_load_us,8.462
 txbf-eco2,bench_tone_rate_mtps,265.7
 txbf-eco2,bench_workload_end_ns,17446.6
 txbf-eco2,bench_workload_start_ns,9729.5
-txbf-eco2,cell_area_um2,11764.3
+txbf-eco2,cell_area_um2,11759.8
 txbf-eco2,core_area_um2,41849.5
 txbf-eco2,die_area_um2,43686.8
 txbf-eco2,excepted_endpoints,1228
 txbf-eco2,exceptions,12
-txbf-eco2,hold_slack_ns,0.00396
+txbf-eco2,hold_slack_ns,0.006127
 txbf-eco2,max_delays_ns,12.823
 txbf-eco2,period_ns,0.941
-txbf-eco2,power_mw,60.1249
-txbf-eco2,setup_slack_ns,0.028332
+txbf-eco2,power_mw,60.1204
+txbf-eco2,setup_slack_ns,0.014085
 txbf-eco2,synth_cells,83033
 txbf-eco2,timed_endpoints,33432
-txbf-eco2,wire_length_um,522921
+txbf-eco2,wire_length_um,522732
