@@ -200,6 +200,22 @@ lock,design,size,placement,slack,power,routing,bench -j 4`` wrote C's figures
 into ``runs/signoff.csv``, and ``make picture`` drew
 ``runs/images/layout.png`` from C's database.
 
+Views and CI
+------------
+
+``make GRADE=eco2 views-release`` (4 threads, 08:56 to 09:37), then
+``flow/views_lef_pins.py`` against release 1.2's abstract:
+
+.. code-block:: text
+
+   PASS views_model_check: setup, hold and late and early clock to output of the models within 0.8 ps of flat timing at every port (ss, tt, ff)
+   PASS views: 427 signal pins and 2 supply pins agree with the database (LEF and GDS in KLayout, LEF in OpenROAD, netlist, txbf_ss.lib, txbf_ss_early.lib, txbf_tt.lib, txbf_tt_early.lib, txbf_ff.lib, txbf_ff_early.lib, txbf_func.sdc, txbf_shift.sdc)
+   PASS views_lef_pins: 429 pins with 499 shapes, size 264.384 BY 165.24, equal in build/views_eco2/txbf.lef and build/views/txbf.lef
+
+``.ci/run`` on a clean clone with an empty HOME: 22 of 22 steps at da0e818
+(make ci 1,508 s, beside detailed routing) and at 5d442fe (1,458 s, beside
+the views run).
+
 Not done
 --------
 

@@ -79,7 +79,9 @@ Open items:
 
 * `make release` has not run as one command. Its parts ran on release 1.4 in r24
   (`--release` sign-off, own checks, `make GRADE=eco2 views-release`), and release 1.2's
-  stages after the tree step were not rerun.
+  stages after the tree step were not rerun. Release 1.4's views read back within 0.8 ps
+  of flat timing and give release 1.2's 429 pins (views, views_model_check and
+  views_lef_pins PASS).
 * `runs/signoff.csv` holds r24's figures of release 1.4, written by `signoff run
   signoff/txbf_eco2.toml --record --only lock,design,size,placement,slack,power,routing,bench`
   after the release run.
@@ -102,9 +104,10 @@ Open items:
   simulations gave no verdict within the tool's 20 minutes while a tree step, a routing
   run and CI shared the machine. They passed in r23 and in r24's release run, with the
   machine to itself. Sign-off runs need the machine alone.
-* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps at da0e818 in 1,508 s
-  beside detailed routing, over the 20-minute aim; alone it took 1,198 s at 334116e. The
-  function lane (mutants) sets the time.
+* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps at 5d442fe in 1,458 s
+  beside the views run and at da0e818 in 1,508 s beside detailed routing, both over the
+  20-minute aim; alone it took 1,198 s at 334116e. The function lane (mutants) sets the
+  time.
 * Hold buffers after global routing: 111 in release 1.4 (r24), within the 138 of r14;
   release 1.2 added 154.
 * The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
