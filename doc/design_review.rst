@@ -257,7 +257,11 @@ requirements and the specification, section ECO 1: saturating feedback
 counts. The review checked the gated count step against ``min(count + pulse,
 65535)`` for every count and both pulse values, and the ``CONFIG`` bit 24 edit
 for all its inputs, and found both exact. It gave V1 to V9. As in the tables
-above, the last column names what must cover each finding.
+above, the last column names what must cover each finding. The make targets
+and the database ``build/eco1/eco1.odb`` that it names are ECO 1's own build,
+which runs at commit ca84851; later commits apply ECO 1's patches in the
+``GRADE=eco2`` build (specification, section ECO 2: report groups on the
+subcarrier list).
 
 .. list-table::
    :header-rows: 1

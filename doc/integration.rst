@@ -66,8 +66,8 @@ Before the target passes, it reads every view back:
   of flat timing at every port, the late models' clock to output against the
   latest arrival and the early models' against the earliest.
 
-Release 1.4's views of run r23 were built and checked as described in
-runs/r23_release_1_4.rst. Release 1.3 is ECO 1's database of run r20, whose
+Release 1.4's views of run r24 were built and checked as described in
+runs/r24_leaf_drivers.rst. Release 1.3 is ECO 1's database of run r20, whose
 views were built and checked as described in runs/r20_release_1_3.rst.
 Release 1.2 is the release
 database of run r15, written by ``make signoff``, and its views were built

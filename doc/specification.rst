@@ -1305,6 +1305,11 @@ time. No better test has been written for them yet.
 ECO 1: saturating feedback counts
 =================================
 
+ECO 1's own build, layout round and checks below run at commit ca84851: the
+make targets that this section names, ``signoff/txbf_eco1.toml`` and the
+ECO's database ``build/eco1/eco1.odb``. Later commits apply its patches in the
+``GRADE=eco2`` build (section ECO 2: report groups on the subcarrier list).
+
 ECO 1 changes the function of release 1.2 in two registers and nowhere else.
 Both counts of ``FB_COUNT`` stop at 65535 instead of wrapping, so that
 firmware, which reads them as totals since the last core reset, never takes a
@@ -1654,12 +1659,10 @@ and in the version, and nowhere else. ``report_group`` in ``txbf_seq``, which
 gives the group of each tone and of each RU's start tone, numbers the groups
 on the report's subcarrier list as section Entry rule gives. Release 1.3
 counted one group at the centre of each 80 MHz segment, which no report
-carries, so a full-band report decoded at base 0 steered 375 of its 500
-subcarriers with the matrix of a later subcarrier. ``CONFIG`` [31:24] reads
-version 3, and its reset value becomes 0x03000004 at ``L`` = 4. Firmware that
-sets the RU bases from ``G(S(r))`` takes the rule of the version that it
-reads. Ports, pins, port budgets and every other register stay as in release
-1.3.
+carries. ``CONFIG`` [31:24] reads version 3, and its reset value becomes
+0x03000004 at ``L`` = 4. Firmware that sets the RU bases from ``G(S(r))``
+takes the rule of the version that it reads. Ports, pins, port budgets and
+every other register stay as in release 1.3.
 
 The patches in ``eco/eco2`` apply after those of ECO 1 to the copy of the
 frozen RTL and bench, which the build of ``GRADE=eco2`` makes in
@@ -1680,8 +1683,7 @@ groups, ``Nc`` = 4, codebook (7,9), each group with angles of its own), sets
 ``B(r) = G(S(r))`` and ``Nss(r)`` = 4 in every row with every CSD shift at 0,
 and sends one tone at each of the 500 subcarriers of the list. Its expected
 chain samples come from the subcarrier list itself, each tone with the matrix
-of its own group. On release 1.3's RTL the run fails at tone -508, the first
-of the eight tones of the two RUs that cross -512 and 512.
+of its own group.
 
 
 References

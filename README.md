@@ -45,14 +45,14 @@ typical-only view of `fakeram_256x128` and are estimates.
 ECO 2 numbers the report groups on the subcarrier list of an HE160 report at Ng = 4
 (IEEE Std 802.11ax-2021, section HE Compressed Beamforming Report field): G(k) runs from
 0 to 499, with no group at the centre of either 80 MHz segment, and `CONFIG` reads
-version 3. Release 1.3 counted 502 groups, so a full-band report used as the specification
-then said steered 375 of its 500 subcarriers with a later subcarrier's matrix. The
-function is the frozen RTL with the patches of ECO 1 and ECO 2 (`eco/eco1`, `eco/eco2`),
-built in `build/txbf_eco2` and laid out anew with release 1.2's flow settings and pin
-table (`constraints/pins_release_1_2.tsv`); `frozen` keeps ports, pins, pin order and
-outline against release 1.2's database. The new bench case `report_grid` (after `axi` in
-one run, since sign-off allows twelve runs) fails on release 1.3's RTL at tone -508 and
-passes on release 1.4's.
+version 3. The function is the frozen RTL with the patches of ECO 1 and ECO 2
+(`eco/eco1`, `eco/eco2`), built in `build/txbf_eco2` and laid out anew with release 1.2's
+flow settings and pin table (`constraints/pins_release_1_2.tsv`); `frozen` keeps ports,
+pins, pin order and outline against release 1.2's database. The bench case `report_grid`
+(after `axi` in one run, since sign-off allows twelve runs) loads one full-band report of
+500 groups, sets every RU's base to the group of its start tone on the list, and sends one
+tone at each of the 500 listed subcarriers, each of which must come out with the matrix of
+its own group.
 
 Releases 1.3 (run r20) and 1.2 (run r15) were signed off and stay buildable at commit
 ca84851, with their benches and vectors; release 1.4 replaces them. At HEAD `make
@@ -63,17 +63,13 @@ were not run again after the tree step's scripts changed. ECO 1's layout round (
 `eco/eco1.mk`, `signoff/txbf_eco1.toml`) is not part of the build or of CI any more,
 since release 1.4's RTL carries ECO 1's function; it runs at commit ca84851.
 
-The release ECO round now reads the functional constraints with `scan_en` held low, as
-sign-off does. On release 1.2's routed database it printed setup +10.0 ps at SS and hold
-+22.7 ps at SS and +5.6 ps at FF before the round, which are sign-off's figures for that
-database, changed no cell, and release 1.2's database came out byte-equal (runs/r23).
+The release ECO round reads the functional constraints with `scan_en` held low, as
+sign-off does.
 
 Clock tree of release 1.4: the tree step places each leaf delay stage at the centroid of
 its group of registers, and moves each leaf driver that stands more than 10 um from its
 registers to their centroid (`TXBF_LEAF_STAGE_AT=loads`, specification, section Clock
-trees). r23's layout read 60.745 ps of clock pin slew at TT, and a layout with the stages
-alone (r24, attempt B) read 61.31 ps on a tree builder's leaf; r24's release database
-reads 43.8 ps.
+trees). runs/r24_leaf_drivers.rst holds the runs that led to it.
 
 Open items:
 
@@ -94,8 +90,6 @@ Open items:
   built (own row `grade_1125mhz`).
 * `report_grid` sends only the 500 listed subcarriers; the other tones of each group,
   including -512 to -509 and 512 to 515, are checked by the other cases against the model.
-  On release 1.3's RTL, with the bases from the list, the case finds 8 wrong tones (those of
-  the two RUs across -512 and 512).
 * Mutant 94 of the control draw (the reset term of `u_seq.u_s3_gate` stuck at 0) survived
   in r23's function run and was caught in both sign-off runs of r24. It
   is the case that the specification argues in section Mutants, and no better test has
