@@ -100,9 +100,8 @@ Open items:
   machine to itself. Sign-off runs need the machine alone.
 * CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps at 84274bf in 1,432 s
   with the machine to itself, over the 20-minute aim (own row `ci_minutes`; 1,198 s alone
-  at 334116e). The
-  function lane (`signoff-fn`, 1,432 s, nearly all of it mutants) sets the time, beside
-  `bench-every-l` (1,112 s).
+  at 334116e). The function lane (`signoff-fn`, 1,432 s, nearly all of it mutants) sets
+  the time, beside `bench-every-l` (1,112 s).
 * Hold buffers after global routing: 111 in release 1.4 (r24), within the 138 of r14;
   release 1.2 added 154.
 * The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
