@@ -98,10 +98,10 @@ Open items:
   simulations gave no verdict within the tool's 20 minutes while a tree step, a routing
   run and CI shared the machine. They passed in r23 and in r24's release run, with the
   machine to itself. Sign-off runs need the machine alone.
-* CI (.ci/run on a clean clone, empty HOME) passed 22 of 22 steps at 84274bf in 1,432 s
-  with the machine to itself, over the 20-minute aim (own row `ci_minutes`; 1,198 s alone
-  at 334116e). The function lane (`signoff-fn`, 1,432 s, nearly all of it mutants) sets
-  the time, beside `bench-every-l` (1,112 s).
+* CI (.ci/run on a clean clone, empty HOME, the machine to itself) passed 22 of 22 steps
+  at 8e1dc67 in 1,247 s and at 84274bf in 1,432 s, over the 20-minute aim (own row
+  `ci_minutes`; 1,198 s at 334116e). The function lane (`signoff-fn`, nearly all of it
+  mutants) sets the time, beside `bench-every-l` (998 s and 1,112 s).
 * Hold buffers after global routing: 111 in release 1.4 (r24), within the 138 of r14;
   release 1.2 added 154.
 * The SoC must read each corner's early model (`txbf_CORNER_early.lib`) for hold; models
@@ -151,7 +151,7 @@ a run of `signoff run signoff/txbf_eco2.toml` (release 1.4) that ends in SIGNOFF
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of release 1.4, the 1.125 GHz grade's bench at 888.9 ps, release 1.4's bench at every L, the four-state reset check, every own check on its bad input, and the flow of release 1.4 and of the grade through global placement with the placed-database checks and `signoff run --early`; 22 steps, 1,432 s alone at 84274bf |
+| `make ci` | the test command that CI runs through `.ci/run`: sign-off's function checks of release 1.4, the 1.125 GHz grade's bench at 888.9 ps, release 1.4's bench at every L, the four-state reset check, every own check on its bad input, and the flow of release 1.4 and of the grade through global placement with the placed-database checks and `signoff run --early`; 22 steps, 1,247 s alone at 8e1dc67 |
 | `make signoff` | release 1.2's database from a clean checkout (synthesis, floorplan, placement, clock trees, routing, finish, GDS and the ECO stage), the start that `frozen` compares with; then release 1.4 the same way from the patched copy with release 1.2's pins, `signoff run signoff/txbf_eco2.toml --record` on its release database and the own checks |
 | `make release` | `make signoff` with `--release` in place of `--record`, then `make views` |
 | `make views` | the hand-off views of release 1.2 (`build/views`) and of release 1.4 (`build/views_eco2`), each read back, and release 1.4's abstract checked against release 1.2's pins; about 35 minutes each at 4 threads |
